@@ -59,6 +59,12 @@ $(PARTITION_DONE): FORCE
 else
 PARTITION_DONE := $(wildcard $(PARTITION_VIEWS)/mf_partition.lef $(PARTITION_VIEWS)/mf_partition_*.lib)
 endif
+
+# The top's flow routes on a copy of the abstract without its M6 obstruction (flow/bosten_mf/route_view.py).
+ROUTE_LEF := $(WORK)/route_views/mf_partition.lef
+$(ROUTE_LEF): $(PARTITION_DONE) flow/bosten_mf/route_view.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/bosten_mf/route_view.py $(or $(PARTITION_VIEWS),$(FLOW_BUILD)/mf_partition/views)/mf_partition.lef $@
 endif
 
 # $(1) stage, $(2) input files, $(3) settings, $(4) the stage before. The hash file is rewritten only when
@@ -83,7 +89,7 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 # SYNTHESIS
-$(eval $(call stage_hash,synth,$(SYNTH_FILES),$(call flow_make,4) $(SYNTH_DONT_USE) $(OVERRIDES),$(PARTITION_DONE)))
+$(eval $(call stage_hash,synth,$(SYNTH_FILES) $(ROUTE_LEF),$(call flow_make,4) $(SYNTH_DONT_USE) $(OVERRIDES),$(PARTITION_DONE) $(ROUTE_LEF)))
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(if $(strip $(RTL_FILES)),,$(error No RTL for $(BLOCK): neither designs/$(BLOCK).json nor rtl/*.sv))
 	$(FLOW) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth

@@ -14,4 +14,17 @@ signoff-partition:
 
 signoff-top: signoff-partition
 	$(MAKE) --no-print-directory final BLOCK=bosten_mf
+	$(PYTHON) scripts/bump_sources.py $(TOP_DEF) > $(BUMPS_BUILT)
 	signoff run signoff/bosten_mf.toml -j $(SIGNOFF_CORES)
+
+# BUMP SOURCES
+# The top's IR run is fed at the bumps, whose feed points follow its M9 straps. The sign-off run holds the
+# committed list equal to one written from the current layout, and make bumps renews it.
+TOP_DEF     := build/flow/bosten_mf/results/asap7/bosten_mf/base/6_final.def
+BUMPS_BUILT := build/flow/bosten_mf/bumps.toml
+
+.PHONY: bumps
+bumps:
+	$(MAKE) --no-print-directory final BLOCK=bosten_mf
+	$(PYTHON) scripts/bump_sources.py $(TOP_DEF) > $(BUMPS_BUILT)
+	cp $(BUMPS_BUILT) signoff/bosten_mf.bumps.toml

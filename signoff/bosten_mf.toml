@@ -1,4 +1,4 @@
-include = "signoff/bosten_mf.limits.toml"
+include = ["signoff/bosten_mf.limits.toml", "signoff/bosten_mf.bumps.toml"]
 design = "designs/bosten_mf.json"
 
 [vars]
@@ -27,6 +27,11 @@ lef = "$partition_views/mf_partition.lef"
 gds = "build/flow/mf_partition/results/asap7/mf_partition/base/6_final.gds"
 lib = { slow = "$partition_views/mf_partition_slow.lib", typical = "$partition_views/mf_partition_typical.lib", fast = "$partition_views/mf_partition_fast.lib" }
 report = "build/signoff/mf_partition/report.json"
+
+# BUMP SOURCES
+[[rebuilt]]
+committed = "signoff/bosten_mf.bumps.toml"
+built = "build/flow/bosten_mf/bumps.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -19,11 +19,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # TEST PORTS
-# Functional mode, resets through their synchronizers
-set_case_analysis 0 [get_ports test_mode]
-
-# The flow leaves scan_en free, so that shift paths get their hold repair too.
-if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+# The flow leaves scan_en free, so that shift paths get their hold repair, and test_mode free and without an
+# input delay, so that its net, which reaches all four partitions, gets buffers. The flow buffers no net that
+# is under case analysis.
+set flow [info exists ::env(FLOW_SCAN_ENABLE_FREE)]
+if {!$flow} {
+  # Functional mode, resets through their synchronizers
+  set_case_analysis 0 [get_ports test_mode]
   # Functional mode, no shift
   set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -71,13 +73,17 @@ set_input_delay {*}$ring_side 0 [get_ports ring_rst_n]
 
 # rst_n is asynchronous, its synchronizers release it on clk
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check on the asynchronous rst_n
-set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous, its synchronizers release it on ring_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
-# No hold check on the asynchronous ring_rst_n
-set_false_path -hold -from [get_ports ring_rst_n]
+
+# In mode shift both resets are clocked inputs with a hold check, so the flow keeps theirs for the repair.
+if {!$flow} {
+  # No hold check on the asynchronous rst_n
+  set_false_path -hold -from [get_ports rst_n]
+  # No hold check on the asynchronous ring_rst_n
+  set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # CLOCK CROSSINGS
 # A crossing ends on the first stage of an mf_sync, or on a register that the four-phase handshake keeps stable

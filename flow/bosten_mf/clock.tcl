@@ -1,3 +1,9 @@
+# LONG CLOCK NETS
+# The tree builder hangs a leaf buffer of the row channel on a band net, 100 um away and 330 um of routed
+# wire, whose slew then reached 0.63 ns at the slow corner. Clock nets are cut to 60 um.
+repair_clock_nets -max_wire_length 60
+detailed_placement
+
 # PORT BUDGETS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built. The SDC is read again with the tree built, so that at_mean_arrival names its reference register, and

@@ -17,7 +17,9 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/mf_partition.lef
+# The abstract comes without its M6 obstruction, which floorplan.tcl puts back as the top's own, since the
+# global router would take all of M7 over it.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(WORK_HOME)/route_views/mf_partition.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/mf_partition_slow.lib
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 

@@ -33,7 +33,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -of
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# A full stack under a 1.6 um M8 strap leaves M6 pads taller than M6's 640 nm width limit, so each stack
+# takes four rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -47,4 +49,4 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
