@@ -21,9 +21,11 @@ sdc = ["constraints/bosten_mf/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The top is placed and routed on a copy of the partition's abstract without its M6 obstruction, which the
+# top's database holds as routing obstructions of its own instead.
 [[macro]]
 name = "mf_partition"
-lef = "$partition_views/mf_partition.lef"
+lef = "build/flow/bosten_mf/route_views/mf_partition.lef"
 gds = "build/flow/mf_partition/results/asap7/mf_partition/base/6_final.gds"
 lib = { slow = "$partition_views/mf_partition_slow.lib", typical = "$partition_views/mf_partition_typical.lib", fast = "$partition_views/mf_partition_fast.lib" }
 report = "build/signoff/mf_partition/report.json"
