@@ -14,3 +14,8 @@ top-route-1,detailed route,0.006,0.000,-0.038,0,0,2612.6,"routed clean, no signa
 partition-route-2,sign-off,0.057,0.000,0.005,0,0,2561.5,"flow SDC takes mode shift input hold and keeps the resets hold, scan_out buffered; every design check passes, verdict FAIL only on two stale pending rows, record open; clk latest late arrival 245 ps extracted"
 partition-signoff-1,sign-off,0.057,0.000,0.005,0,0,2561.5,"SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv; pending rows of route-2 removed"
 top-signoff-1,sign-off,0.006,,-0.038,0,,2618.6,"whole run: gatesim, equiv, placement, routing, clocks pass; misses IR 5.4%, DRC 324 markers and an earlier partition cell, hold -23.5 ps ring_out and -37.6 ps shift, test_mode and clock-leaf slew"
+top-route-2,detailed route,0.029,0.000,-0.003,0,0,2555.7,"abstract copy without the M6 obstruction, top's own M6 bands, no dummy M8; clock nets cut to 60 um; test_mode buffered; global route 281820 um, detailed 248757 um, 0 violations"
+top-signoff-2,sign-off,0.029,,-0.003,0,69,2555.7,"fed at the bump array: IR 6.14% VDD; 11 shorts and 69 bend markers at the south pair's pin strip; 69 slew pins (0.47 ns); hold -3.3 ps FF one input; macro LEF differs (routing copy)"
+top-route-3,detailed route,0.018,0.000,-0.029,0,0,2626.8,"abstract obstructs the partition's wires in its pin strip; slew margin 20%; hold margin 15 ps; M7 every 10.8 um a rail; five M9 straps a bump column; 254476 um, 0 violations"
+top-signoff-3,sign-off,0.018,,-0.029,0,0,2626.8,"DRC and LVS clean; IR 3.04% VDD, 2.66% VSS at the bumps; hold -29.2 ps mode shift on rst_n; 18 slew pins 0.40 ns; clock pin slew 73.5 ps TT on 8 pins"
+flat-timing-1,flat timing,0.013,,-0.026,,,,"both levels extracted: every path through partition ports has slack; block misses hold only in mode shift (-25.7 ps SS, rst_n)"
