@@ -5,10 +5,12 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 
 # GLOBAL AND DETAILED ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_repair.tcl
+export HOLD_BUFFER_CELL     = BUFx2_ASAP7_75t_R
 
 # FINISH
 # M8 and M9 carry the top's mesh and have no resistance in the platform, which stops the final report.

@@ -1,7 +1,8 @@
 # LONG CLOCK NETS
 # The tree builder hangs a leaf buffer of the row channel on a band net, 100 um away and 330 um of routed
-# wire, whose slew then reached 0.63 ns at the slow corner. Clock nets are cut to 60 um.
-repair_clock_nets -max_wire_length 60
+# wire, whose slew then reached 0.63 ns at the slow corner. Cut to 60 um, the gated clock of the feedback
+# registers at u_part3 still spanned 75 um with eight loads, at 74 ps against 60. Clock nets are cut to 40 um.
+repair_clock_nets -max_wire_length 40
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

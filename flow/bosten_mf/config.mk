@@ -59,6 +59,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY     = 0.60
+
+# Nets from the band to the north pair run 110 um and more, and were over the slew limit after routing
+# though repaired at global route. Slew and load are repaired with 20% to spare.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
