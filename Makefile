@@ -142,6 +142,26 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
 	cp $< $@
 
+# HOLD AND SLEW ECO
+# The last hold and slew misses are repaired on the routed database with its extracted parasitics, and only
+# the nets of changed cells are routed again (flow/lib/eco.tcl). Supply vias that the deck refuses are taken
+# out (flow/lib/supply_via_fix.tcl). The result is the flow variant eco, whose 6_final.odb and 6_final.gds
+# sign-off reads.
+ECO_RESULTS := $(WORK)/results/asap7/$(BLOCK)/eco
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(eval $(call stage_hash,eco,$(STAMPS)/final.done flow/lib/eco.tcl flow/lib/supply_via_fix.tcl $(BACKEND_INPUTS),$(DONT_USE) $(OVERRIDES),$(STAMPS)/final.done))
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R run
+	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/supply_via_fix.tcl \
+	  RUN_LOG_NAME_STEM=7_supply_vias run
+	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
+	cp $< $@
+
 # BLOCK VIEWS
 # The abstract LEF and a Liberty view at each corner, from the final database, for the level above. Each
 # corner is written in a session of its own.

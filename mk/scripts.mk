@@ -4,7 +4,9 @@ SCRIPTS_THREADS := 4
 OPENROAD_RUN     = $(OPENROAD) -threads $(SCRIPTS_THREADS) -no_splash -exit
 
 PARTITION_RESULTS := build/flow/mf_partition/results/asap7/mf_partition/base
-TOP_RESULTS       := build/flow/bosten_mf/results/asap7/bosten_mf/base
+# The top's sign-off database is the one after its ECO, when that has run.
+TOP_RESULTS       := $(firstword $(patsubst %/6_final.odb,%,$(wildcard build/flow/bosten_mf/results/asap7/bosten_mf/eco/6_final.odb)) \
+  build/flow/bosten_mf/results/asap7/bosten_mf/base)
 PARTITION_VIEWS   := build/flow/mf_partition/views
 
 # The newest database of a level from a list of stages, or nothing.
@@ -123,11 +125,15 @@ slvt-share-fails:
 # CLOCK REPORT
 # At the slow and the fast corner, in mode func. Mode shift has the same tree, but OpenSTA passes no edge through
 # a clock gate whose SE is held at 1, so the gated registers would have no arrival. The partition's insertion
-# delay is held under 250 ps, the top's figures are only reported.
+# delay is held under 250 ps, the top's figures are only reported. A level that has been through sign-off is
+# read from its sign-off database with the extracted parasitics, others from their newest database with
+# parasitics estimated from placement.
 CLOCK_BUILD := $(SCRIPTS_BUILD)/clock_report
 CLOCK_LATENCY_LIMIT_PS := 250
-PARTITION_TREE_ODB = $(call latest_odb,$(PARTITION_RESULTS),$(TREE_STAGES))
-TOP_TREE_ODB       = $(call latest_odb,$(TOP_RESULTS),$(TREE_STAGES))
+signed_off_odb = $(and $(wildcard build/signoff/$(1)/parasitics/SS.spef),$(wildcard build/signoff/$(1)/layout/final.odb))
+PARTITION_TREE_ODB = $(or $(call signed_off_odb,mf_partition),$(call latest_odb,$(PARTITION_RESULTS),$(TREE_STAGES)))
+TOP_TREE_ODB       = $(or $(call signed_off_odb,bosten_mf),$(call latest_odb,$(TOP_RESULTS),$(TREE_STAGES)))
+clock_spef = $(if $(call signed_off_odb,$(1)),build/signoff/$(1)/parasitics/$$corner.spef)
 
 # $(1) level, $(2) database, $(3) latency limit or nothing, $(4) slow and $(5) fast views of hardened blocks
 define clock_report_level
@@ -135,7 +141,7 @@ for mode in func; do \
   for corner in SS FF; do \
     if [ $$corner = SS ]; then libs="$(SS_LIBS) $(4)"; else libs="$(FF_LIBS) $(5)"; fi; \
     log=$(CLOCK_BUILD)/$(1)_$${mode}_$$corner.log; \
-    ODB=$(2) LIBS="$$libs" SDC=constraints/$(1)/$$mode.sdc MODE=$$mode CORNER=$$corner \
+    ODB=$(2) SPEF=$(call clock_spef,$(1)) LIBS="$$libs" SDC=constraints/$(1)/$$mode.sdc MODE=$$mode CORNER=$$corner \
       PORT_EXCLUDE="rst_n ring_rst_n part_id*" LATENCY_LIMIT_PS="$(3)" \
       $(OPENROAD_RUN) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
     grep -e '^FIGURE' -e '^CLOCK REPORT' -e ': .*registers' -e 'insertion delay' -e 'clock slew' $$log \

@@ -13,7 +13,7 @@ signoff-partition:
 	signoff run signoff/mf_partition.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-partition
-	$(MAKE) --no-print-directory final BLOCK=bosten_mf
+	$(MAKE) --no-print-directory final eco BLOCK=bosten_mf
 	$(PYTHON) scripts/bump_sources.py $(TOP_DEF) > $(BUMPS_BUILT)
 	signoff run signoff/bosten_mf.toml -j $(SIGNOFF_CORES)
 

@@ -4,10 +4,11 @@ design = "designs/bosten_mf.json"
 [vars]
 partition_views = "build/flow/mf_partition/views"
 
+# The layout is the routed database after its ECO (make eco).
 [files]
 synth = "build/flow/bosten_mf/results/asap7/bosten_mf/base/1_2_yosys.v"
-odb = "build/flow/bosten_mf/results/asap7/bosten_mf/base/6_final.odb"
-gds = "build/flow/bosten_mf/results/asap7/bosten_mf/base/6_final.gds"
+odb = "build/flow/bosten_mf/results/asap7/bosten_mf/eco/6_final.odb"
+gds = "build/flow/bosten_mf/results/asap7/bosten_mf/eco/6_final.gds"
 
 [[mode]]
 name = "func"
