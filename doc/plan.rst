@@ -332,3 +332,16 @@ Verification
   scan shift through every chain, a four-state reset simulation in Icarus, flat timing across the
   hierarchy with the budget report per port group and instance, the SLVT share, utilization, skew and
   insertion delay, and the sum of the two levels' IR drop.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``90b21bf``, the last change under ``rtl/``. The first full pass took both
+levels through routing, GDS and a whole sign-off run, and what it found lay in the abstract, the
+constraints, the power grid and the flow: it called for no change to the RTL (``runs/top_route_2.rst``,
+``runs/top_route_3.rst``).
+
+- A later RTL change needs a reason from a report, a review or a failing test, and a run record that
+  names it.
+- The rebudget of the port constraints, which the first flat run opens (``runs/flat_timing_1.rst``), does
+  not touch the RTL.
