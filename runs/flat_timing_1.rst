@@ -60,3 +60,34 @@ Reading
 - The plan's rebudget follows the second flat run, with this table as its before state.
 
 FLAT TIMING FAIL, on the two negative whole-block figures above.
+
+Second run, on the top after its ECO
+------------------------------------
+
+``make flat-timing`` again on the sign-off outputs of top-signoff-5 (``runs/top_route_4.rst``) and the
+signed-off partition. The top's shift-mode miss on ``rst_n`` is gone. The one miss left lies inside a
+partition::
+
+   Startpoint: u_part3/g_subbank[1].u_subbank.loop_way[31]$_DFF_P_
+   Endpoint: u_part3/g_subbank[1].u_subbank.rsp_dist1[10]$_DFF_P_
+            -0.1   slack (VIOLATED)
+
+.. table:: Worst slack of the whole block, both runs
+
+   ======  ======  ================  ================  ================  ================
+   mode    corner  flat setup,       flat hold,        flat setup,       flat hold,
+                   top-route-3       top-route-3       after the ECO     after the ECO
+   ======  ======  ================  ================  ================  ================
+   func    FF      253.3             2.5               262.3             -0.1
+   func    SS      13.3              20.4              20.5              16.2
+   shift   FF      690.9             -8.9              684.1             -0.1
+   shift   SS      430.9             -25.7             421.3             16.2
+   ======  ======  ================  ================  ================  ================
+
+The partition alone reads +5.3 ps on its worst hold path at FF. Timed flat, with ``clk`` coming from the
+top's tree instead of the SDC's driving cell, the same kind of path inside ``u_part3`` reads 5.4 ps worse
+and misses by 0.1 ps. The partition's hold margin (10 ps in its flow) does not cover that. A partition run
+with a 20 ps margin stopped at the buffer limit (RSZ-0060, 3,548 hold buffers, most on scan inputs), so
+the fix needs a margin on functional paths only, or a partition clock port driven as the top drives it.
+Through the partition ports every group keeps slack in both modes, the tightest being the feedback
+inputs of ``u_part1`` for hold at FF (16.3 ps).

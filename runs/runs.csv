@@ -19,3 +19,8 @@ top-signoff-2,sign-off,0.029,,-0.003,0,69,2555.7,"fed at the bump array: IR 6.14
 top-route-3,detailed route,0.018,0.000,-0.029,0,0,2626.8,"abstract obstructs the partition's wires in its pin strip; slew margin 20%; hold margin 15 ps; M7 every 10.8 um a rail; five M9 straps a bump column; 254476 um, 0 violations"
 top-signoff-3,sign-off,0.018,,-0.029,0,0,2626.8,"DRC and LVS clean; IR 3.04% VDD, 2.66% VSS at the bumps; hold -29.2 ps mode shift on rst_n; 18 slew pins 0.40 ns; clock pin slew 73.5 ps TT on 8 pins"
 flat-timing-1,flat timing,0.013,,-0.026,,,,"both levels extracted: every path through partition ports has slack; block misses hold only in mode shift (-25.7 ps SS, rst_n)"
+top-route-4,detailed route,0.035,0.000,0.009,0,40,2614.1,"M7 straps in the partitions' macro grid every 5.4 um a rail, M8 every 2.7 um, clock nets cut to 40 um, hold hook after global route; 251269 um, 0 violations"
+top-signoff-4,sign-off,0.035,,0.009,0,40,2614.1,"slack, clocks, LVS pass; IR 2.23% VDD, 2.08% VSS; 19 slew pins 0.45 ns; 40 V7 markers where stacks land in M7 strap arrays"
+top-eco-1,eco,0.036,0.000,0.011,0,0,2618.6,"slew and hold repaired on extracted parasitics, 230 nets rerouted, 0 violations; 16 stacked V7 arrays removed"
+top-signoff-5,sign-off,0.036,,0.011,0,0,2618.6,"29 passed; DRC, LVS, slack, clocks pass; failed electrical: 39 slew pins 0.50 ns (ECO buffers on long nets); open IR 2.23%, record"
+flat-timing-2,flat timing,0.021,,-0.0001,,,,"on the top after its ECO: the top's own misses are gone; hold -0.1 ps at FF inside u_part3, 5.4 ps worse than the partition alone"
