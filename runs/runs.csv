@@ -24,3 +24,4 @@ top-signoff-4,sign-off,0.035,,0.009,0,40,2614.1,"slack, clocks, LVS pass; IR 2.2
 top-eco-1,eco,0.036,0.000,0.011,0,0,2618.6,"slew and hold repaired on extracted parasitics, 230 nets rerouted, 0 violations; 16 stacked V7 arrays removed"
 top-signoff-5,sign-off,0.036,,0.011,0,0,2618.6,"29 passed; DRC, LVS, slack, clocks pass; failed electrical: 39 slew pins 0.50 ns (ECO buffers on long nets); open IR 2.23%, record"
 flat-timing-2,flat timing,0.021,,-0.0001,,,,"on the top after its ECO: the top's own misses are gone; hold -0.1 ps at FF inside u_part3, 5.4 ps worse than the partition alone"
+top-eco-2,eco,-0.095,,0.006,0,,,"experiment on a copy: slew and load at 40% to spare, 498 buffers, 1550 nets rerouted; setup -95 ps, 40 slew and 17 cap pins; not taken"

@@ -98,3 +98,20 @@ channel, is the next step.
 
 The rest of the own checks on this layout: ``make scan-shift`` passes through all 20 chains of the ECO's
 netlist, ``make slvt-share`` gives 6.24% for the top, ``make clock-report`` reads the extracted trees.
+
+A second ECO with wider margins, not taken
+------------------------------------------
+
+To learn whether more margin covers the estimate's error, ``flow/lib/eco.tcl`` ran again from the same
+routed database on a copy, with slew and load repaired at 40% to spare instead of 20%. It found 434 slew
+violations, inserted 498 buffers and rerouted 1,550 nets (0 router violations after the fifth pass). A
+run of the slack, electrical, clocks and routing checks on it::
+
+   fail setup/func/SS: -0.095126 ns (at least 0), u_part3/rsp_valid[0] to u_crossbar.u_port3.lane_record[53]$_SDFF_PN0_/D; 64 of 6761 endpoints miss
+   fail slew/shift/TT: 40 pins over; worst max_cap6258/Y 0.5267 ns (at most 0.32)
+   fail capacitance/shift/FF: 17 pins over; worst max_cap6258/Y 41.39 fF (at most 23.04)
+
+It is worse on every count, so the layout of top-eco-1 stays. The new buffers again sat on nets whose
+routes through the channels came out longer than their estimates, and the extra stages cost the
+responses of ``u_part3`` their setup margin. Placing buffers along the column and row channels by hand,
+where those nets must run, is the more promising repair.
