@@ -13,6 +13,9 @@ no partition layout, so the bench and model results of release 1.0 stand for it 
   project's checkout: both models hold, and both planted faults are found.
 - Layout figures are from top-signoff-11 and partition-signoff-3, which clean-signoff-4 rebuilt.
 
+Release 1.2 changes the feedback update (row E1), as an ECO on release 1.1's routed partition. Its rows
+are judged on the patched copy of the sources, which ``eco/mf_partition_eco1.patch`` makes.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 7 26 20 14
@@ -148,3 +151,19 @@ no partition layout, so the bench and model results of release 1.0 stand for it 
        have no reset.
      - bench run ``resets``, Murphi model of the ring node, four-state reset simulation
      - passes
+   * - E1
+     - Release 1.2 makes an update keep the larger count, which puts a compare of the stored count into the
+       read-modify-write loop. Case: a lookup of row r in slot n and an update of row r in slot n+1. The
+       update's row is F1, the lookup's result, not yet written: its matching way has moved one index down
+       by the insert, and its count is the one that the lookup left. A compare taken from the register
+       file's read data, ahead of the forward mux, would read the row before slot n, so a stale count
+       could win, and the wrong way's count could be compared.
+     - serious
+     - The compare reads ``row``, the forward mux's output, the same row that the liveness and the
+       shift-insert of the slot read, so it sees slot n's effect. An update two slots behind reads F2 in
+       the same way. The ECO builds the compare from the D inputs of the row copy (``copy_count``), which
+       carry that same row.
+     - bench run ``counts`` (cases e, an update one and two slots after a lookup of the same row, and f,
+       an update to a way that the next lookup evicts); the mutant that compares against the read data
+       (``tests/faults/eco1/macro_row.patch``) fails it; the Murphi slot model with the rule
+     - passes on the patched RTL; ``counts`` fails on release 1.1's RTL

@@ -215,10 +215,27 @@ beat and no reservation, so a word accepted at edge 0 is served in slot -1. A wo
 and counted in ``FB_DROPPED``. The queue is served in order, one word in each slot that has no lookup and
 is not reserved.
 
-An update sets the count of the live way of its row whose position equals the word's position (with P the
-stream position of its slot and L = 16,383). If several match, the lowest index is taken. If none
-matches, nothing changes and the word is counted in ``FB_UNMATCHED``. An update never moves or inserts a
-way.
+An update matches the live way of its row whose position equals the word's position (with P the stream
+position of its slot and L = 16,383). If several match, the lowest index is taken. If none matches,
+nothing changes and the word is counted in ``FB_UNMATCHED``. An update never moves or inserts a way.
+
+The count that an update leaves in the matching way depends on the release.
+
+.. list-table:: Count after an update
+   :header-rows: 1
+
+   * - release
+     - count of the matching way
+   * - 1.0 and 1.1
+     - the word's count
+   * - 1.2
+     - the larger of the stored count and the word's count
+
+From release 1.2 on, a shorter match reported after a longer one therefore leaves the row unchanged. The
+stored count is the one that the row holds after every earlier slot, as for any two slots on one row
+(section Cases on one resource). A word whose count is not larger still counts as matched, so it is not
+counted in ``FB_UNMATCHED``, and ``FB_DROPPED`` is unchanged. Ports, registers, the order of slots, the
+ranking, the victim choice and the scrub are the same in all releases.
 
 Records and the candidate buffer
 --------------------------------

@@ -26,7 +26,7 @@ $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_SOURCES) mk/bench.mk
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique --top-module bosten_mf_tb -j $(BENCH_THREADS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH_BUILD)/obj -o bench \
-	  model/bosten_mf_model_pkg.sv $(BENCH_DESIGN) tb/bosten_mf_tb.sv > $(BENCH_BUILD)/build.log 2>&1 \
+	  $(firstword $(BENCH_SOURCES)) $(BENCH_DESIGN) $(lastword $(BENCH_SOURCES)) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
 
 bench: $(BENCH_PROGRAM)

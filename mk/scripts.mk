@@ -10,6 +10,10 @@ TOP_RESULTS       := $(firstword $(patsubst %/6_final.odb,%,$(wildcard build/flo
   build/flow/bosten_mf/results/asap7/bosten_mf/base)
 PARTITION_VIEWS   := build/flow/mf_partition/views
 
+# Each level's sign-off run, whose netlist, parasitics and report the checks read
+SIGNOFF_mf_partition := build/signoff/mf_partition
+SIGNOFF_bosten_mf    := build/signoff/bosten_mf
+
 # The newest database of a level from a list of stages, or nothing.
 latest_odb = $(firstword $(foreach stage,$(2),$(wildcard $(1)/$(stage).odb)))
 STITCHED_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place
@@ -131,10 +135,10 @@ slvt-share-fails:
 # parasitics estimated from placement.
 CLOCK_BUILD := $(SCRIPTS_BUILD)/clock_report
 CLOCK_LATENCY_LIMIT_PS := 250
-signed_off_odb = $(and $(wildcard build/signoff/$(1)/parasitics/SS.spef),$(wildcard build/signoff/$(1)/layout/final.odb))
+signed_off_odb = $(and $(wildcard $(SIGNOFF_$(1))/parasitics/SS.spef),$(wildcard $(SIGNOFF_$(1))/layout/final.odb))
 PARTITION_TREE_ODB = $(or $(call signed_off_odb,mf_partition),$(call latest_odb,$(PARTITION_RESULTS),$(TREE_STAGES)))
 TOP_TREE_ODB       = $(or $(call signed_off_odb,bosten_mf),$(call latest_odb,$(TOP_RESULTS),$(TREE_STAGES)))
-clock_spef = $(if $(call signed_off_odb,$(1)),build/signoff/$(1)/parasitics/$$corner.spef)
+clock_spef = $(if $(call signed_off_odb,$(1)),$(SIGNOFF_$(1))/parasitics/$$corner.spef)
 
 # $(1) level, $(2) database, $(3) latency limit or nothing, $(4) slow and $(5) fast views of hardened blocks
 define clock_report_level
@@ -191,7 +195,7 @@ IR_SUM = PARTITION_LIMIT_PCT=$(call limits_value,mf_partition,ir_drop_pct) \
   TOP_LIMIT_PCT=$(call limits_value,bosten_mf,ir_drop_pct) LIMIT_PCT=3.0 tclsh scripts/ir_sum.tcl
 
 ir-sum:
-	PARTITION_REPORT=build/signoff/mf_partition/report.json TOP_REPORT=build/signoff/bosten_mf/report.json $(IR_SUM)
+	PARTITION_REPORT=$(SIGNOFF_mf_partition)/report.json TOP_REPORT=$(SIGNOFF_bosten_mf)/report.json $(IR_SUM)
 
 ir-sum-fails:
 	mkdir -p $(SCRIPTS_BUILD)
@@ -210,7 +214,7 @@ ir-sum-fails:
 FLAT_BUILD     := $(SCRIPTS_BUILD)/flat_timing
 FLAT_INSTANCES := u_part0 u_part1 u_part2 u_part3
 FLAT_RUNS      := func_SS func_FF shift_SS shift_FF
-FLAT_EXTRACTED := $(and $(wildcard build/signoff/mf_partition/layout/final.v),$(wildcard build/signoff/bosten_mf/layout/final.v))
+FLAT_EXTRACTED := $(and $(wildcard $(SIGNOFF_mf_partition)/layout/final.v),$(wildcard $(SIGNOFF_bosten_mf)/layout/final.v))
 
 PARTITION_FLAT_ODB = $(call latest_odb,$(PARTITION_RESULTS),$(STITCHED_STAGES))
 TOP_FLAT_ODB       = $(call latest_odb,$(TOP_RESULTS),$(STITCHED_STAGES))
@@ -221,8 +225,8 @@ TOP_FLAT_ODB       = $(call latest_odb,$(TOP_RESULTS),$(STITCHED_STAGES))
 # With both levels signed off, the top is therefore timed with the hand-off SDC, whose reference register is
 # the one that the top's sign-off picks.
 ifneq ($(FLAT_EXTRACTED),)
-flat_netlist   = build/signoff/$(1)/layout/final.v
-flat_spef      = build/signoff/$(1)/parasitics/$$corner.spef
+flat_netlist   = $(SIGNOFF_$(1))/layout/final.v
+flat_spef      = $(SIGNOFF_$(1))/parasitics/$$corner.spef
 flat_top_sdc   = $(HANDOFF)/constraints/bosten_mf/$${mode}_$$corner.sdc
 FLAT_SDC_FILES = $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/constraints/bosten_mf/$(mode)_$(corner).sdc))
 FLAT_CLOCKS   := 1
@@ -297,16 +301,16 @@ flat-timing-fails:
 # transition limit, and the clock arrival at each partition pin with the partition's registers against the
 # top's, from the top's sign-off netlist and parasitics, at SS and FF.
 PORT_BUILD := $(SCRIPTS_BUILD)/ports
-PORT_SETUP  = NETLIST=build/signoff/bosten_mf/layout/final.v SDC=constraints/bosten_mf/func.sdc
+PORT_SETUP  = NETLIST=$(SIGNOFF_bosten_mf)/layout/final.v SDC=constraints/bosten_mf/func.sdc
 
 .PHONY: port-report port-report-fails
 port-report:
 	mkdir -p $(PORT_BUILD)
-	$(PORT_SETUP) LIBS="$(SS_LIBS) $(PARTITION_VIEWS)/mf_partition_slow.lib" SPEF=build/signoff/bosten_mf/parasitics/SS.spef \
+	$(PORT_SETUP) LIBS="$(SS_LIBS) $(PARTITION_VIEWS)/mf_partition_slow.lib" SPEF=$(SIGNOFF_bosten_mf)/parasitics/SS.spef \
 	  BOUNDARY=$(PARTITION_VIEWS)/mf_partition_slow.boundary \
 	  CORNER=SS INSTANCES="$(FLAT_INSTANCES)" TABLE=$(PORT_BUILD)/SS.txt sta -no_splash -exit scripts/port_report.tcl \
 	  > $(PORT_BUILD)/SS.log 2>&1 || { grep -v 'Warning 1212' $(PORT_BUILD)/SS.log | tail -n 5; exit 1; }
-	$(PORT_SETUP) LIBS="$(FF_LIBS) $(PARTITION_VIEWS)/mf_partition_fast.lib" SPEF=build/signoff/bosten_mf/parasitics/FF.spef \
+	$(PORT_SETUP) LIBS="$(FF_LIBS) $(PARTITION_VIEWS)/mf_partition_fast.lib" SPEF=$(SIGNOFF_bosten_mf)/parasitics/FF.spef \
 	  BOUNDARY=$(PARTITION_VIEWS)/mf_partition_fast.boundary CORNER=FF INSTANCES="$(FLAT_INSTANCES)" TABLE=$(PORT_BUILD)/FF.txt sta -no_splash -exit scripts/port_report.tcl \
 	  > $(PORT_BUILD)/FF.log 2>&1 || { grep -v 'Warning 1212' $(PORT_BUILD)/FF.log | tail -n 5; exit 1; }
 	cat $(PORT_BUILD)/SS.txt $(PORT_BUILD)/FF.txt
@@ -314,7 +318,7 @@ port-report:
 # An instance that the top does not have must stop the report.
 port-report-fails:
 	mkdir -p $(PORT_BUILD)
-	! $(PORT_SETUP) LIBS="$(SS_LIBS) $(PARTITION_VIEWS)/mf_partition_slow.lib" SPEF=build/signoff/bosten_mf/parasitics/SS.spef \
+	! $(PORT_SETUP) LIBS="$(SS_LIBS) $(PARTITION_VIEWS)/mf_partition_slow.lib" SPEF=$(SIGNOFF_bosten_mf)/parasitics/SS.spef \
 	  BOUNDARY=$(PARTITION_VIEWS)/mf_partition_slow.boundary CORNER=SS INSTANCES="u_part0 u_part9" TABLE=$(PORT_BUILD)/damaged.txt sta -no_splash -exit scripts/port_report.tcl \
 	  > $(PORT_BUILD)/damaged.log 2>&1
 	grep -q '^PORT REPORT FAIL: u_part9 has no pins' $(PORT_BUILD)/damaged.log

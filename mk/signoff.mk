@@ -1,6 +1,7 @@
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, then the signoff command at each level, partition first, and the
-# project's own checks. It takes hours and runs outside CI.
+# Every level of release 1.1 from its RTL to GDS, then release 1.2's ECO on the routed partition, the signoff
+# command on all four configurations, partition first, and the project's own checks of both releases. It takes
+# hours and runs outside CI.
 SIGNOFF_CORES    ?= 8
 MACRO_POWER_VIEW := build/views/fakeregfile_128x64.lib
 
@@ -8,9 +9,10 @@ MACRO_POWER_VIEW := build/views/fakeregfile_128x64.lib
 SIGNOFF_FLOW_CORES ?= 8
 
 .PHONY: signoff signoff-partition signoff-top macro-power-view
-signoff: signoff-top
+signoff: signoff-top signoff-eco1
 	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks $(RELEASE_1_1_HANDOFF)
+	$(MAKE) --no-print-directory own-checks-eco1
 
 signoff-partition: $(MACRO_POWER_VIEW)
 	$(MAKE) --no-print-directory final eco abstract BLOCK=mf_partition NUM_CORES=$(SIGNOFF_FLOW_CORES)
