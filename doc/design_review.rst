@@ -161,8 +161,8 @@ are judged on the patched copy of the sources, which ``eco/mf_partition_eco1.pat
      - serious
      - The compare reads ``row``, the forward mux's output, the same row that the liveness and the
        shift-insert of the slot read, so it sees slot n's effect. An update two slots behind reads F2 in
-       the same way. The ECO builds the compare from the D inputs of the row copy (``copy_count``), which
-       carry that same row.
+       the same way. The kept count sits at F1's input, after the loop's result, and the ECO builds it
+       from the D inputs of the row copy (``copy_count``), which carry that same row.
      - bench run ``counts`` (cases e, an update one and two slots after a lookup of the same row, and f,
        an update to a way that the next lookup evicts); the mutant that compares against the read data
        (``tests/faults/eco1/macro_row.patch``) fails it; the Murphi slot model with the rule

@@ -10,8 +10,17 @@ What is handed over
 
 ``bosten_mf`` is one top level with four instances of one hardened partition, ``mf_partition``
 (``u_part0`` to ``u_part3``). Each level is routed to GDS and judged by its own sign-off run.
-``make handoff`` collects both levels in ``build/handoff``, from the sign-off folders
-``build/signoff/<level>`` and the flow results ``build/flow/<level>/results/asap7/<level>``.
+``make handoff`` collects both levels of release 1.2 in ``build/handoff``: the partition after the ECO
+that makes a feedback update keep the larger count (``runs/eco_1.rst``), from the sign-off folder
+``build/signoff/mf_partition_eco1`` and the flow results in ``build/eco1/flow/mf_partition``, and release
+1.1's top, from ``build/signoff/bosten_mf_eco1``, whose GDS is merged again with the patched partition in
+``build/eco1/flow/bosten_mf``.
+
+Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The partition's
+abstract is release 1.1's byte for byte. Its timing views differ from release 1.1's by at most 0.035 ps on
+any arc, in the cell's area (4,712.1 to 4,727.0 um2) and in the capacitance of one input pin, whose net
+the ECO routed again (2.119 to 2.115 fF at SS). The boundary files differ only in the registers' mean
+``clk`` latency, by 0.2 to 0.3 ps.
 
 .. table:: Files in build/handoff
 
@@ -23,16 +32,17 @@ What is handed over
    ``mf_partition/mf_partition_<view>.boundary``  boundary figures of each view   ``flow/lib/abstract_lib.tcl``
    ``mf_partition/mf_partition.v``                netlist as signed off           sign-off, ``layout/final.v``
    ``mf_partition/mf_partition_<corner>.spef``    parasitics at SS, TT and FF     sign-off, ``parasitics/<corner>.spef``
-   ``mf_partition/mf_partition.gds``              layout after the ECO            flow, ``eco/6_final.gds``
+   ``mf_partition/mf_partition.gds``              layout after the ECO            flow, ``eco1/6_final.gds``
    ``bosten_mf/bosten_mf.v``                      netlist as signed off           sign-off, ``layout/final.v``
    ``bosten_mf/bosten_mf_<corner>.spef``          parasitics at SS, TT and FF     sign-off, ``parasitics/<corner>.spef``
-   ``bosten_mf/bosten_mf.gds``                    assembled layout of the block   flow, ``eco/6_final.gds``
+   ``bosten_mf/bosten_mf.gds``                    assembled layout of the block   flow, ``eco1/6_final.gds``
    ``constraints/<level>/<mode>_<corner>.sdc``    SDC, reference pins resolved    ``scripts/handoff_sdc.tcl``
    ``sources.txt``, ``SHA256SUMS``                source of each copy, checksums  ``mk/handoff.mk``
    =============================================  ==============================  ======================================
 
-- The partition's views come from ``build/flow/mf_partition/views``, which its sign-off holds equal to
-  the committed ``views/``. We hand over no abstract or Liberty view of ``bosten_mf`` itself.
+- The partition's views come from ``build/eco1/flow/mf_partition/views``, which its sign-off holds equal
+  to the committed ``views/eco1/`` (Liberty and boundary files) and ``views/`` (abstract). We hand over no
+  abstract or Liberty view of ``bosten_mf`` itself.
 - The top's GDS holds the partition's layout under its four instances, so it is the assembled GDS. The
   register files have no layout and stay empty cells in both files.
 

@@ -97,21 +97,36 @@ index 8c43fc2..57f8f01 100644
 +cover "feedback keeps the larger bit of a forwarded row"
 +  loop.valid & loop.op = FEEDBACK & loop.data = 0 & reference[loop.row][loop.way] = 3 & (loop.take_f1 | loop.take_f2);
 diff --git pbase/rtl/mf_subbank.sv pnew/rtl/mf_subbank.sv
-index 9e94bc7..bd03aee 100644
+index 9e94bc7..bb5882f 100644
 --- pbase/rtl/mf_subbank.sv
 +++ pnew/rtl/mf_subbank.sv
-@@ -399,8 +399,10 @@ module mf_subbank #(
-     logic set_count;
-     logic take_same;
+@@ -422,6 +422,17 @@ module mf_subbank #(
+     end
+   end
  
-+    // An update keeps the larger count, so a shorter match reported later
-+    // leaves the row as it is.
-     assign clear_way = loop_scrub && expired[w];
--    assign set_count = loop_feedback && update_way[w];
-+    assign set_count = loop_feedback && update_way[w] && loop_way[2:0] > row[w][2:0];
++  // KEPT COUNT
++  // An update keeps the larger count. Where a feedback slot's row holds a larger count than the word, the
++  // count bits of every way take the row's count in place of the loop's result, which for the matching way
++  // is the word's count and for the others is the row's count already.
++  logic [WAYS-1:0][31:0] next_kept;
++
++  for (genvar w = 0; w < WAYS; w++) begin : g_keep_count
++    assign next_kept[w][31:3] = next_f1[w][31:3];
++    assign next_kept[w][2:0] = loop_feedback && row_count[w] > loop_way[2:0] ? row_count[w] : next_f1[w][2:0];
++  end
++
+   // FORWARD REGISTERS AND ROW COPY (EDGE N+7)
+   logic                  f1_lookup;
+   logic                  f1_feedback;
+@@ -454,7 +465,7 @@ module mf_subbank #(
+   );
  
-     if (w == 0) begin : g_first_way
-       assign take_same = !loop_lookup && !clear_way;
+   always_ff @(posedge forward_clk) begin
+-    f1_row <= next_f1;
++    f1_row <= next_kept;
+     f1_address <= loop_row;
+     copy_live <= live;
+     copy_position <= row_position;
 diff --git pbase/tb/bosten_mf_tb.sv pnew/tb/bosten_mf_tb.sv
 index ba62c63..3b13599 100644
 --- pbase/tb/bosten_mf_tb.sv

@@ -120,6 +120,8 @@ if {$::env(ECO_STEP) eq "patch"} {
     return [odb::dbNet_create $block $name]
   }
 
+  # A new cell's name ends in _gate, since a parasitics file can't tell a net's node from a pin of an
+  # instance of the same name.
   foreach prefix $prefixes {
     foreach qn_pin [list [[register $prefix loop_feedback] findITerm QN]] {
       if {$qn_pin eq "NULL"} {
@@ -142,7 +144,7 @@ if {$::env(ECO_STEP) eq "patch"} {
     }
 
     set feedback [add_net "$prefix.eco1_feedback"]
-    add_cell INVx1_ASAP7_75t_L "$prefix.eco1_feedback_inverter" [dict create A $feedback_n Y $feedback]
+    add_cell INVx1_ASAP7_75t_L "$prefix.eco1_feedback_gate" [dict create A $feedback_n Y $feedback]
 
     for {set way 0} {$way < $ways} {incr way} {
       set row {}
@@ -161,18 +163,18 @@ if {$::env(ECO_STEP) eq "patch"} {
       set larger [add_net "${name}_larger"]
       set take [add_net "${name}_take"]
       set keep [add_net "${name}_keep"]
-      add_cell AND2x2_ASAP7_75t_L "${name}_carry0" [dict create A [lindex $row 0] B [lindex $word_n 0] Y $carry0]
-      add_cell MAJx2_ASAP7_75t_L "${name}_carry1" [dict create A [lindex $row 1] B [lindex $word_n 1] C $carry0 Y $carry1]
-      add_cell MAJx2_ASAP7_75t_L "${name}_larger" [dict create A [lindex $row 2] B [lindex $word_n 2] C $carry1 Y $larger]
-      add_cell AND2x2_ASAP7_75t_L "${name}_take" [dict create A $larger B $feedback Y $take]
-      add_cell NAND2x1_ASAP7_75t_L "${name}_keep" [dict create A $larger B $feedback Y $keep]
+      add_cell AND2x2_ASAP7_75t_L "${name}_carry0_gate" [dict create A [lindex $row 0] B [lindex $word_n 0] Y $carry0]
+      add_cell MAJx2_ASAP7_75t_L "${name}_carry1_gate" [dict create A [lindex $row 1] B [lindex $word_n 1] C $carry0 Y $carry1]
+      add_cell MAJx2_ASAP7_75t_L "${name}_larger_gate" [dict create A [lindex $row 2] B [lindex $word_n 2] C $carry1 Y $larger]
+      add_cell AND2x2_ASAP7_75t_L "${name}_take_gate" [dict create A $larger B $feedback Y $take]
+      add_cell NAND2x1_ASAP7_75t_L "${name}_keep_gate" [dict create A $larger B $feedback Y $keep]
 
       for {set bit 0} {$bit < $count_bits} {incr bit} {
         set target [lindex $targets $bit]
         set count [add_net "${name}_count$bit"]
         [$target findITerm D] disconnect
         [$target findITerm D] connect $count
-        add_cell AO22x1_ASAP7_75t_L "${name}_count$bit" \
+        add_cell AO22x1_ASAP7_75t_L "${name}_count${bit}_gate" \
           [dict create A1 $take A2 [lindex $row $bit] B1 $keep B2 [lindex $next $bit] Y $count]
       }
     }

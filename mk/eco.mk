@@ -19,7 +19,7 @@ ECO1_RTL      := $(addprefix $(ECO1_SOURCE)/,$(PARTITION_RTL))
 RELEASE_PARTITION_RESULTS := $(CURDIR)/build/flow/mf_partition/results/asap7/mf_partition/eco
 RELEASE_PARTITION_DONE    := $(CURDIR)/build/flow/mf_partition/stamps/eco.done
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-views
+.PHONY: eco1-source eco1-synth eco1-layout eco1-views views-eco1
 eco1-source: $(ECO1_STAMPS)/source.done
 eco1-synth: $(ECO1_STAMPS)/synth.done
 eco1-layout: $(ECO1_STAMPS)/layout.done
@@ -55,17 +55,21 @@ ECO1_SETTINGS = $(DONT_USE) $(OVERRIDES)
 eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mf_partition/config.mk \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)"
 
-# ECO1_ROUTE=changed routes the changed nets alone (eco/mf_partition_eco1_route.py), ECO1_ROUTE=full every net.
-ECO1_ROUTE ?= changed
+# ECO1_ROUTE=full routes every net again on the patched placement, with every cell fixed. ECO1_ROUTE=changed
+# routes the changed nets alone (eco/mf_partition_eco1_route.py), which left corner-spacing markers against
+# the held wires that sign-off refuses (runs/eco_1.rst).
+ECO1_ROUTE ?= full
 ECO1_LOGS  := $(ECO1_WORK)/logs/asap7/mf_partition/eco1
 
-# Nets whose wires on M1 to M3 pass within this distance of a new cell are routed again with it, here those
-# that cross a new cell. The layers are the partition flow's (flow/mf_partition/config.mk and the platform).
+# Nets whose wires on M1 to M3 pass within this distance of a new cell are routed again with it, and so are,
+# in a next round, the nets within ECO1_ROUND_UM of a violation that a round leaves. The layers are the
+# partition flow's (flow/mf_partition/config.mk and the platform).
 ECO1_NEIGHBOUR_UM   := 0.0
+ECO1_ROUND_UM       := 1.0
 ECO1_ROUTING_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 
-$(eval $(call eco1_hash,layout,$(RELEASE_PARTITION_DONE) eco/mf_partition_eco1.tcl eco/mf_partition_eco1_route.py \
-  $(ECO1_STAMPS)/source.done,$(ECO1_SETTINGS) $(ECO1_ROUTE) $(ECO1_NEIGHBOUR_UM),$(RELEASE_PARTITION_DONE)))
+$(eval $(call eco1_hash,layout,$(RELEASE_PARTITION_DONE) eco/mf_partition_eco1.tcl eco/mf_partition_eco1_route.py,\
+  $(ECO1_SETTINGS) $(ECO1_ROUTE) $(ECO1_NEIGHBOUR_UM) $(ECO1_ROUND_UM),$(RELEASE_PARTITION_DONE)))
 $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.hash
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
@@ -76,8 +80,9 @@ $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.hash
 	  ECO_SPEF=6_0_start.spef RUN_SCRIPT=$(CURDIR)/eco/mf_partition_eco1.tcl RUN_LOG_NAME_STEM=7_eco1_patch run
 ifeq ($(ECO1_ROUTE),changed)
 	ECO_PLACED_ODB=$(ECO1_RESULTS)/6_1_eco_placed.odb ECO_ROUTED_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
-	  REPORTS_DIR=$(ECO1_WORK)/reports/asap7/mf_partition/eco1 NUM_CORES=$(NUM_CORES) ECO_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) \
+	  REPORTS_DIR=$(ECO1_WORK)/reports/asap7/mf_partition/eco1 NUM_CORES=$(NUM_CORES) ECO_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) ECO_ROUND_UM=$(ECO1_ROUND_UM) \
 	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO1_ROUTING_LAYERS) \
+	  ECO_JOIN_FILE=$(ECO1_RESULTS)/7_eco1_joined.txt ECO_ROUTE_SCRIPT=$(CURDIR)/eco/mf_partition_eco1_route.py \
 	  $(OPENROAD) -python -no_splash -exit eco/mf_partition_eco1_route.py \
 	  > $(ECO1_LOGS)/7_eco1_route.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/7_eco1_route.log; exit 1; }
 	grep '^ECO route' $(ECO1_LOGS)/7_eco1_route.log
@@ -87,6 +92,7 @@ endif
 	  RUN_SCRIPT=$(CURDIR)/eco/mf_partition_eco1.tcl RUN_LOG_NAME_STEM=7_eco1_timing run
 	$(eco1_flow) do-6_report do-gds
 	test -s $(ECO1_RESULTS)/6_final.odb && test -s $(ECO1_RESULTS)/6_final.gds
+	! grep 'STA-1652' $(ECO1_LOGS)/6_report.log
 	cp $< $@
 
 # VIEWS
@@ -109,6 +115,12 @@ $(ECO1_STAMPS)/views.done: $(ECO1_STAMPS)/views.hash
 	done
 	cp $< $@
 
+# The committed views of release 1.2, which make views-eco1 renews. Its abstract is release 1.1's.
+views-eco1: $(ECO1_STAMPS)/views.done
+	mkdir -p views/eco1
+	cmp $(ECO1_VIEWS)/mf_partition.lef views/mf_partition.lef
+	cp $(ECO1_VIEWS)/mf_partition_*.lib $(ECO1_VIEWS)/mf_partition_*.boundary views/eco1/
+
 # ASSEMBLED TOP
 # The top's layout stays as release 1.1 signed it off. Only its GDS is merged again, with the patched partition
 # under the four instances.
@@ -125,7 +137,7 @@ $(eval $(call eco1_hash,top_gds,$(RELEASE_TOP_DONE) $(ECO1_STAMPS)/layout.done,$
 $(ECO1_STAMPS)/top_gds.done: $(ECO1_STAMPS)/top_gds.hash
 	test -s $(RELEASE_TOP_RESULTS)/6_final.def && test -s $(ECO1_RESULTS)/6_final.gds
 	rm -rf $(ECO1_TOP_RESULTS)
-	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_WORK)/route_views
+	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_WORK)/route_views $(ECO1_TOP_WORK)/logs/asap7/bosten_mf/eco1
 	cp $(RELEASE_TOP_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.odb $(RELEASE_TOP_RESULTS)/6_final.v $(ECO1_TOP_RESULTS)/
 	cp $(RELEASE_TOP_WORK)/route_views/mf_partition.lef $(ECO1_TOP_WORK)/route_views/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bosten_mf/config.mk \

@@ -9,12 +9,22 @@ database, through ``make eco1-layout``. The top's layout stays as released.
 The patch
 ---------
 
-The RTL change is one line in ``mf_subbank.sv``: ``set_count`` also needs ``loop_way[2:0] > row[w][2:0]``.
-Resynthesized, the partition grows from 14,899 to 15,246 cells (+347, 4,301.6 to 4,334.3 um2).
+The RTL change (``eco/mf_partition_eco1.patch``) leaves the loop as it was and adds a kept count ahead of
+F1 in ``mf_subbank.sv``: where the slot is a feedback update and the row's count is larger than the word's,
+the count bits of every way take the row's count in place of the loop's result. For the matching way the
+loop's result is the word's count, for the others the row's count already, so that is the rule. Resynthesized,
+the partition grows from 14,899 to 15,246 cells (+347, 4,301.6 to 4,334.3 um2 in the synthesis report).
 
-The ECO does not copy that netlist. It leaves the released loop logic as it is and puts a multiplexer in
-front of each count bit of F1. Where the slot is a feedback update and the row's count is larger than the
-word's, the bit takes the row's count in place of the loop's next value:
+A first version of the patch put the compare into ``set_count``. On every reachable state the two give the
+same rows, but the equivalence check compares next states over all register values, also those that the
+slot logic never makes, such as a feedback slot that is also a lookup or a scrub. Against that version the
+ECO's cells failed it on the 48 count bits of F1::
+
+   fail registers: 48 of 3117 registers' next states differ from the synthesised netlist:
+        g_subbank[0].u_subbank.f1_row[0], g_subbank[0].u_subbank.f1_row[1], ... and 43 more
+
+So the RTL states the rule where the ECO can make it without the loop's internal selects, and the ECO's
+cells are that RTL, gate for gate:
 
 - ``row > word`` is the carry of ``row + ~word``: an AND2 and two MAJx2, on the QN outputs of
   ``loop_way[2:0]``, which are ``~word``.
@@ -22,11 +32,11 @@ word's, the bit takes the row's count in place of the loop's next value:
   once a sub-bank.
 - An AO22 a count bit, ``take & row | keep & next``, into the F1 flop's D pin.
 
-The row's count is the D input of the row copy ``copy_count``, the forward mux's output that the RTL's
-compare reads. When the update does not match way w, the loop's next value of way w is already the row's
-count, so the multiplexer changes nothing, and the rule holds for every way. That is 33 cells a sub-bank,
-132 in all, found by the registers' names (``loop_feedback``, ``loop_way``, ``copy_count``, ``f1_row``).
-The equivalence check of sign-off proves the result against the resynthesized RTL.
+The row's count is the D input of the row copy ``copy_count``, the forward mux's output, which the RTL's
+compare reads too. That is 33 cells a sub-bank, 132 in all, found by the registers' names
+(``loop_feedback``, ``loop_way``, ``copy_count``, ``f1_row``). A new cell's name ends in ``_gate``: with a
+net and a cell of the same name, OpenSTA read the net's nodes in the SPEF as pins of the cell and dropped
+their parasitics (STA-1652), which the layout stage now fails on.
 
 Each new cell starts on its loads and the legalizer moves it to the nearest free site with every other
 cell locked (largest move 1.7 um). The 175 fill cells that a new cell overlaps are taken out and the rest of
@@ -35,7 +45,7 @@ their span filled by 182 new fill cells.
 Routing the changed nets
 ------------------------
 
-Four attempts were needed to route the changed nets alone:
+Several attempts were needed to route the changed nets alone:
 
 .. table:: Routing attempts
 
@@ -53,38 +63,68 @@ Four attempts were needed to route the changed nets alone:
    3    as 2, with ``pin_access`` for the whole block first  the same DRT-1231 on the same pin
         and a site of padding on each side of the new
         cells
-   4    as 2, with every other net's wires set aside and    26 violations left after 6 passes: wires of held
-        copied as special wires, which the router can't rip nets over the new cells' pins, which the router
-        up                                                  could not move
+   4    as 2, with every other net's wires set aside and    26 violations left after six passes, wires of held
+        copied as special wires of their own nets           nets over the new cells' pins; stopped
+   5    as 4, with every net whose M1 to M3 wires come      routed clean, then a crash while the router wrote
+        within 0.5 um of a new cell routed again (1,283)    the pins' access points back
+                                                            (``odb::dbITerm::setAccessPoint``)
+   6    as 5, the copies on a special net without pins of   1,283 nets routed clean; the held nets' wires
+        its own for each held net                           back unchanged
+   7    as 6, only the nets that cross a new cell (618)     routed clean, but sign-off's routing check and DRC
+                                                            found 146 corner-spacing markers on M2 and M3 and
+                                                            14 end-of-line ones
+   8    as 7, the held nets' patches copied too, and the    round 1: 618 nets, 7 violations left at one place
+        held nets within 1 um of a violation routed again   (a rerouted net's pin against a held net's M2);
+        in a next round, in a new session                   round 2: 70 held nets join, 688 nets routed, no
+                                                            violation; sign-off still found 161 corner
+                                                            markers on M2 and M3, none from patches now
+   9    as 8, and the held nets whose convex corners come   round 1: 618 nets, 7 violations and 297 corners;
+        within 20 nm of a rerouted wire's join the next     round 2: 985 nets, no violation, 314 corners;
+        round                                               round 3: 1,299 nets; stopped, as each round left
+                                                            as many corners at its new edge
    ===  ==================================================  ==================================================
 
-The cause of attempts 2 and 3: in an incremental run the detailed router makes pin access patterns only for
-the instances of the nets that it routes, and from its third pass on it rips up every net in a window,
-other nets too, whose pins then have no access point. ``pin_access`` makes no more of them.
+- The cause of attempts 2 and 3: in an incremental run the detailed router makes pin access patterns only
+  for the instances of the nets that it routes, and from its third pass on it rips up every net in a
+  window, other nets too, whose pins then have no access point. ``pin_access`` makes no more of them.
+- The causes of attempt 7: the path iterator of the database gives a wire's segments and vias, not its
+  patches (``RECT`` in the wire's data, 26,715 in 10,872 nets of the released partition), so the router
+  did not see them, and its end-of-line markers came from those. The corner markers remained in attempt 8:
+  the router keeps its wires apart from special wires, but it does not hold them to the corner-to-corner
+  rule of M2 and M3 (``LEF58_CORNERSPACING``, 20 nm), which sign-off's routing check and the DRC deck
+  (M2.S.6, M3.S.6) apply. Each marker paired a rerouted net with a held one, and every ring of held nets
+  that joined left the same count of corners at its own edge (attempt 9).
 
-The fix, ``eco/mf_partition_eco1_route.py``:
+Holding the other nets as special wires cannot give a layout that sign-off passes while the router skips
+that rule against them, and the router rips up the nets themselves without their pin access. Attempts 1
+to 9 are the three and more that the plan allows, so the ECO now routes the patched placement in full, with
+every cell fixed (``ECO1_ROUTE=full`` in ``mk/eco.mk``): every signal net loses its wires and the flow's
+global and detailed router take the whole block again, on the released placement with the 132 new cells.
+The route of the changed nets stays in ``eco/mf_partition_eco1_route.py`` (``ECO1_ROUTE=changed``), and
+the goal on nets routed again is listed as missed in ``signoff/pending``.
+
+What ``ECO1_ROUTE=changed`` does:
 
 - The nets of the new cells and every net whose wires on M1 to M3 cross a new cell are routed again. A
-  full global route gives them guides. An incremental one gave none to the new cells' nets, which the
-  database held before it started.
+  full global route gives them guides; an incremental one gave none to the new cells' nets, which the
+  database held before it started. The other nets' guides are cleared.
 - Every other net's wire is set aside, and a special net without pins stands in for it with the same
-  shapes, so the router routes around them and rips none of them up. With the shapes on the nets
-  themselves, made special, the router routed the block clean and then crashed while it wrote the access
-  points of those nets' signal pins back to the database (``odb::dbITerm::setAccessPoint``).
-- After the route each net gets its own wire back, and the script checks that every shape equals what the
-  net had before.
+  shapes, patches included, so the router routes around them and rips none of them up. With the shapes on
+  the nets themselves, made special, the router routed the block clean and then crashed while it wrote
+  the access points of those nets' signal pins back to the database.
+- After each round every held net gets its own wire back, and the script checks that every shape equals
+  what the net had before. The held nets within 1 um of a violation, or with a convex corner within 20 nm
+  of a rerouted wire, join the changed nets, and the next round starts in a new session, up to three: a
+  second round in the same session stalled at over 200 violations, as the router had kept the held shapes
+  of the first.
 
 .. code-block:: text
 
-   ECO route: 244 nets of new cells, 374 nets beside them
-   ECO route: 16522 nets held
-   [INFO DRT-0199]   Number of violations = 1264.
-   ...
-   [INFO DRT-0199]   Number of violations = 0.
-   ECO route: 16522 held nets have their wires back unchanged
-   ECO route: 618 nets routed, no violation
+   ECO route: 618 nets to route, 16522 nets held
+   ECO route: 16522 held nets have their wires back unchanged, 7 violations
+   ECO route: 297 corners closer than 20 to a held wire
+   ECO route: round 1 left 304 violations, 367 held nets join
+   ECO route: 985 nets to route, 16155 nets held
+   ECO route: round 2 left 314 violations, 314 held nets join
+   ECO route: 1299 nets to route, 15841 nets held
 
-With nets within 0.5 um of a new cell also routed again, the same route took 1,283 nets. The route of the
-whole patched placement, with every cell fixed, was run as a fallback while the attempts went on: it routed
-clean in 17 minutes, but the partition's own wires in the abstract's pin strip moved (214 lines of the LEF
-differ), where the top's routing was made against the released ones, so it was not taken.

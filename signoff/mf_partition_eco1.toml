@@ -9,13 +9,10 @@ odb = "build/eco1/flow/mf_partition/results/asap7/mf_partition/eco1/6_final.odb"
 gds = "build/eco1/flow/mf_partition/results/asap7/mf_partition/eco1/6_final.gds"
 
 # FROZEN LAYOUT
-# Against the partition that release 1.1 signed off. The ECO adds cells only. The fill cells that stood where a
-# new cell now stands are taken out, and their gaps filled by new fill cells.
+# Against the partition that release 1.1 signed off. The ECO adds cells only.
 [frozen]
 start = "build/flow/mf_partition/results/asap7/mf_partition/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells under the ECO's new cells are taken out"
 
 # The patch's resynthesized difference is 347 cells (14,899 to 15,246), the estimate of cells added. Each
 # added cell drives one net, the changed logic reads 112 nets of the released layout, and a new cell's pins
