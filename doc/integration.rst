@@ -16,11 +16,17 @@ that makes a feedback update keep the larger count (``runs/eco_1.rst``), from th
 1.1's top, from ``build/signoff/bosten_mf_eco1``, whose GDS is merged again with the patched partition in
 ``build/eco1/flow/bosten_mf``.
 
-Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The partition's
-abstract is release 1.1's byte for byte. Its timing views differ from release 1.1's by at most 0.035 ps on
-any arc, in the cell's area (4,712.1 to 4,727.0 um2) and in the capacitance of one input pin, whose net
-the ECO routed again (2.119 to 2.115 fF at SS). The boundary files differ only in the registers' mean
-``clk`` latency, by 0.2 to 0.3 ps.
+Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The ECO routed the
+partition again in full on its released placement with the new cells (``runs/eco_1.rst``), so the
+partition's own wires moved:
+
+- The abstract differs from release 1.1's in 63 of the rectangles that obstruct the partition's own wires
+  in the 0.5 um pin strip. Pins, outline and the other obstructions are unchanged. The top's sign-off of
+  release 1.2 reads a route view of the new abstract.
+- The timing views differ by up to 5.3 ps on an arc at SS (3.7 ps at FF), in the cell's area (4,712.1 to
+  4,727.0 um2) and in the capacitance of some input pins (``clk`` 9.30 to 9.38 fF at SS).
+- The boundary files differ in ``clk``'s transition limit (46.9 to 47.2 ps at SS, 30.5 to 30.6 ps at TT)
+  and in the registers' mean clock latency (``clk`` 0.3 ps and ``ring_clk`` 0.1 ps earlier).
 
 .. table:: Files in build/handoff
 
@@ -41,8 +47,7 @@ the ECO routed again (2.119 to 2.115 fF at SS). The boundary files differ only i
    =============================================  ==============================  ======================================
 
 - The partition's views come from ``build/eco1/flow/mf_partition/views``, which its sign-off holds equal
-  to the committed ``views/eco1/`` (Liberty and boundary files) and ``views/`` (abstract). We hand over no
-  abstract or Liberty view of ``bosten_mf`` itself.
+  to the committed ``views/eco1/``. We hand over no abstract or Liberty view of ``bosten_mf`` itself.
 - The top's GDS holds the partition's layout under its four instances, so it is the assembled GDS. The
   register files have no layout and stay empty cells in both files.
 

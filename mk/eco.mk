@@ -115,11 +115,10 @@ $(ECO1_STAMPS)/views.done: $(ECO1_STAMPS)/views.hash
 	done
 	cp $< $@
 
-# The committed views of release 1.2, which make views-eco1 renews. Its abstract is release 1.1's.
+# The committed views of release 1.2, which make views-eco1 renews
 views-eco1: $(ECO1_STAMPS)/views.done
 	mkdir -p views/eco1
-	cmp $(ECO1_VIEWS)/mf_partition.lef views/mf_partition.lef
-	cp $(ECO1_VIEWS)/mf_partition_*.lib $(ECO1_VIEWS)/mf_partition_*.boundary views/eco1/
+	cp $(ECO1_VIEWS)/mf_partition.lef $(ECO1_VIEWS)/mf_partition_*.lib $(ECO1_VIEWS)/mf_partition_*.boundary views/eco1/
 
 # ASSEMBLED TOP
 # The top's layout stays as release 1.1 signed it off. Only its GDS is merged again, with the patched partition
@@ -133,13 +132,14 @@ RELEASE_TOP_DONE    := $(RELEASE_TOP_WORK)/stamps/eco.done
 .PHONY: eco1-top-gds
 eco1-top-gds: $(ECO1_STAMPS)/top_gds.done
 
-$(eval $(call eco1_hash,top_gds,$(RELEASE_TOP_DONE) $(ECO1_STAMPS)/layout.done,$(ECO1_SETTINGS),))
+$(eval $(call eco1_hash,top_gds,$(RELEASE_TOP_DONE) $(ECO1_STAMPS)/layout.done $(ECO1_STAMPS)/views.done \
+  flow/bosten_mf/route_view.py,$(ECO1_SETTINGS),))
 $(ECO1_STAMPS)/top_gds.done: $(ECO1_STAMPS)/top_gds.hash
 	test -s $(RELEASE_TOP_RESULTS)/6_final.def && test -s $(ECO1_RESULTS)/6_final.gds
 	rm -rf $(ECO1_TOP_RESULTS)
 	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_WORK)/route_views $(ECO1_TOP_WORK)/logs/asap7/bosten_mf/eco1
 	cp $(RELEASE_TOP_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.odb $(RELEASE_TOP_RESULTS)/6_final.v $(ECO1_TOP_RESULTS)/
-	cp $(RELEASE_TOP_WORK)/route_views/mf_partition.lef $(ECO1_TOP_WORK)/route_views/
+	$(PYTHON) flow/bosten_mf/route_view.py $(ECO1_VIEWS)/mf_partition.lef $(ECO1_TOP_WORK)/route_views/mf_partition.lef
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bosten_mf/config.mk \
 	  WORK_HOME=$(ECO1_TOP_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" \
 	  ADDITIONAL_GDS=$(ECO1_RESULTS)/6_final.gds do-gds

@@ -12,11 +12,12 @@ The patch
 The RTL change (``eco/mf_partition_eco1.patch``) leaves the loop as it was and adds a kept count ahead of
 F1 in ``mf_subbank.sv``: where the slot is a feedback update and the row's count is larger than the word's,
 the count bits of every way take the row's count in place of the loop's result. For the matching way the
-loop's result is the word's count, for the others the row's count already, so that is the rule. Resynthesized,
-the partition grows from 14,899 to 15,246 cells (+347, 4,301.6 to 4,334.3 um2 in the synthesis report).
+loop's result is the word's count, for the others the row's count already, so that is the rule.
+Resynthesized, the partition grows from 14,899 to 14,913 cells (4,301.6 to 4,307.1 um2 in the synthesis
+report), as synthesis folds the kept count into the loop's own gates.
 
-A first version of the patch put the compare into ``set_count``. On every reachable state the two give the
-same rows, but the equivalence check compares next states over all register values, also those that the
+A first version of the patch put the compare into ``set_count`` (resynthesized 15,246 cells, +347, from
+which the ECO's goals were estimated). On every reachable state the two give the same rows, but the equivalence check compares next states over all register values, also those that the
 slot logic never makes, such as a feedback slot that is also a lookup or a scrub. Against that version the
 ECO's cells failed it on the 48 count bits of F1::
 
@@ -128,3 +129,81 @@ What ``ECO1_ROUTE=changed`` does:
    ECO route: round 2 left 314 violations, 314 held nets join
    ECO route: 1299 nets to route, 15841 nets held
 
+The full route
+--------------
+
+``make eco1-layout`` with ``ECO1_ROUTE=full`` takes the same patched and legalized placement, removes every
+signal net's wires and routes the block with the flow's global and detailed router, 5,425 violations after
+the first pass and none after the ninth. No antenna violation. The timing step of the script then found
+nothing to swap::
+
+   [INFO FLW-0970] Release 1.1: setup 39.3 ps, hold 2.7 ps, loop 151.5, 79.2, 96.7, 39.3 ps, 0 slew violations
+   [INFO FLW-0971] 132 cells added in 4 sub-banks, 244 nets touched.
+   [INFO FLW-0975] Wires of 17008 nets taken out, every net to route.
+   [INFO FLW-0970] After the patch: setup 56.2 ps, hold 3.8 ps, loop 144.8, 87.5, 78.3, 56.2 ps, 0 slew violations
+   [INFO FLW-0975] Setup round 1: 0 cells to SLVT.
+
+The loop figures are the worst setup slack into F1 of each sub-bank, at SS with the extracted parasitics,
+as in ``runs/partition_loop.rst`` but on the routed database. Sub-bank 3's loop, the partition's worst path
+in release 1.1, gained 16.9 ps from the new wiring, and sub-bank 2's lost 18.4 ps.
+
+The partition's own wires moved with the route, so its abstract differs from release 1.1's in 63
+rectangles that obstruct those wires in the pin strip. Its views and boundary files moved a little too
+(``doc/integration.rst``, section What is handed over).
+
+Sign-off
+--------
+
+partition-signoff-eco1-3 (``signoff run signoff/mf_partition_eco1.toml -j 14 --record``): 30 checks
+pass, among them equivalence against the resynthesized patched RTL, frozen (ports, pins, pin order,
+outline, clock tree, placement) and the two planted mutants of the kept count. The goal on nets routed
+again fails and stands in ``signoff/pending``::
+
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  frozen       6 of 6 items passed, 74 s
+   PASS  routing      6 of 6 items passed, 133 s
+   PASS  drc          3 of 3 items passed, 305 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail nets_rerouted: 9552 (at most 806)
+
+.. table:: Partition, release 1.1 against release 1.2
+
+   =========================  ===============  ===============
+   figure                     release 1.1      release 1.2
+   =========================  ===============  ===============
+   setup slack, SS            +39.3 ps         +56.2 ps
+   hold slack, FF             +2.7 ps          +3.8 ps
+   cell area                  2,510.8 um2      2,525.6 um2
+   wire length                100,131 um       100,998 um
+   power                      24.42 mW         24.42 mW
+   IR drop                    0.51%            0.50%
+   cells added, moved         -                132, 0
+   nets routed again          -                9,552
+   =========================  ===============  ===============
+
+Not done: the changed nets alone were not routed to a layout that sign-off passes, so the goal on nets
+routed again is missed and ``--release`` can't pass for the partition. The DRC deck ran on 36 of 90
+windows.
+
+The top on the patched partition
+--------------------------------
+
+top-signoff-eco1-1 (``signoff run signoff/bosten_mf_eco1.toml -j 14 --record``) signs off release 1.1's top
+on the patched partition's views and route view, with the assembled GDS merged again from the patched
+partition: 29 checks pass, LVS and the sampled DRC of the assembled GDS among them, and the top's routing
+check against the new abstract. Setup +35.3 ps and hold +1.8 ps, as in release 1.1. Two checks fail and
+stand in ``signoff/pending``::
+
+   FAIL  macros       10 of 11 items passed, 37 s
+           fail lef/mf_partition: 4 differences from the LEF that the layout was made with: the obstructions
+           on M2, the obstructions on M3, the obstructions on M4, the obstructions on M5
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mf_partition: build/signoff/mf_partition_eco1/report.json says FAIL
+
+The first needs the top's database to take the new abstract, a scripted ECO on the top that we did not
+make; the second follows from the partition's open goal. ``make flat-timing-eco1`` passes (flat-timing-6,
+``runs/rebudget.rst``, section Release 1.2), and ``make handoff`` builds release 1.2's hand-off (29 files,
+HANDOFF GDS PASS, HANDOFF SDC PASS).
+
+Not run: ``signoff run --release`` on either configuration, which the pending items fail by rule, and
+``make signoff`` from a clean checkout.

@@ -63,3 +63,13 @@ top-release-3,sign-off,0.0353,,0.0018,0,0,2802.0,"signoff run --release on the l
 flat-timing-5,flat timing,0.0353,,0.0018,,,,"top-signoff-11 with the partition of partition-signoff-3, the top timed with its hand-off SDC: FLAT TIMING PASS; func FF hold +2.7 ps, shift FF hold +1.8 ps; partition registers -36.1 to -8.3 ps (clk) and -2.3 to +16.1 ps (ring_clk) against the top's at FF; with the project SDC the same layouts read -11.0 ps on block inputs"
 handoff-1,hand-off,,,,,,,"make handoff and make handoff-sdc-check on the layouts of top-signoff-11 and partition-signoff-3: 29 files with the boundary files, HANDOFF GDS PASS, HANDOFF SDC PASS, 16 comparisons, all 128 figures 0.0000 ps apart"
 clean-signoff-4,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.1: make signoff and make handoff in a clean clone of ea78a04 with an empty HOME: both levels SIGNOFF PASS with the recorded figures, record check passed at both, reset check and own checks pass (flat timing with the top's hand-off SDC); top's routed DEF and netlist equal to top-route-9's; 7874 s and 65 s, 29 hand-off files"
+eco1-route-2,eco,,,,,820,,"release 1.2 ECO on partition-signoff-3's layout, 132 new cells, the 244 changed nets routed with the other nets' guides cleared: DRT-1231 in the third pass on SE of g_subbank[3].u_subbank.loop_way[9], an untouched net (attempt 1, guides on every net, rerouted the whole block and was stopped)"
+eco1-route-3,eco,,,,,269,,"as eco1-route-2 with pin_access for the whole block and a site of padding at the new cells: the same DRT-1231"
+eco1-route-6,eco,,,,,0,,"other nets held as pinless special nets with their shapes, nets within 0.5 um of a new cell routed again: 1283 nets routed clean, held wires back unchanged (attempt 4: shapes on the nets themselves, 26 left; attempt 5: crash writing access points)"
+eco1-full-1,eco,0.0562,,0.0038,0,0,,"fallback: the patched placement routed in full with every cell fixed, 0 violations after 9 passes; abstract differs in the pin strip (214 LEF lines in that build)"
+partition-signoff-eco1-1,sign-off,0.0576,0,0.0032,0,160,2525.6,"changed nets routed alone (618, margin 0): equivalence failed on 48 F1 count bits against the set_count form of the patch, then routing and DRC failed on 161 corner-spacing and end-of-line markers against held wires; patch moved to F1's input, patches held too"
+eco1-route-9,eco,,,,,314,,"held nets with a convex corner within 20 nm of a rerouted wire join the next round: 618, 985, 1299 nets, 297 then 314 corners at each new edge; stopped"
+partition-signoff-eco1-3,sign-off,0.0562,0,0.0038,0,0,2525.6,"release 1.2 partition, full route of the patched placement: 30 checks pass (equiv, frozen, routing, DRC, LVS, faults, mutants); goal nets_rerouted 9552 against 806 failed, now pending; cells added 132, moved 0"
+top-signoff-eco1-1,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.1's top on the release 1.2 partition views and assembled GDS: 29 checks pass (LVS, DRC 100 windows, routing against the new abstract); macros fails as the layout was made with release 1.1's abstract, levels as the partition is open; both pending"
+flat-timing-6,flat timing,0.0353,,0.0018,,,,"release 1.2: FLAT TIMING PASS, func SS setup +35.3 ps, FF hold +4.1 ps; shift FF hold +1.8 ps; port report: every input within its limit, smallest margin 15.6 ps at FF"
+handoff-2,hand-off,,,,,,,"release 1.2 hand-off (make handoff): 29 files from the eco1 sign-off runs and results, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"

@@ -15,6 +15,22 @@ bosten_mf,setup_slack_ns,0.035271
 bosten_mf,synth_cells,15160
 bosten_mf,timed_endpoints,13853
 bosten_mf,wire_length_um,258144
+bosten_mf_eco1,bench_bytes_per_cycle,4
+bosten_mf_eco1,bench_latency_cycles,14
+bosten_mf_eco1,bench_latency_spread_cycles,0
+bosten_mf_eco1,cell_area_um2,2802.04
+bosten_mf_eco1,core_area_um2,45910.2
+bosten_mf_eco1,die_area_um2,46859.9
+bosten_mf_eco1,excepted_endpoints,630
+bosten_mf_eco1,exceptions,16
+bosten_mf_eco1,hold_slack_ns,0.001794
+bosten_mf_eco1,max_delays_ns,1
+bosten_mf_eco1,period_ns,1
+bosten_mf_eco1,power_mw,112.649
+bosten_mf_eco1,setup_slack_ns,0.035271
+bosten_mf_eco1,synth_cells,15160
+bosten_mf_eco1,timed_endpoints,13853
+bosten_mf_eco1,wire_length_um,258144
 mf_partition,bench_bytes_per_cycle,4
 mf_partition,bench_latency_cycles,14
 mf_partition,bench_latency_spread_cycles,0
@@ -31,3 +47,19 @@ mf_partition,setup_slack_ns,0.039329
 mf_partition,synth_cells,14899
 mf_partition,timed_endpoints,14061
 mf_partition,wire_length_um,100131
+mf_partition_eco1,bench_bytes_per_cycle,4
+mf_partition_eco1,bench_latency_cycles,14
+mf_partition_eco1,bench_latency_spread_cycles,0
+mf_partition_eco1,cell_area_um2,2525.64
+mf_partition_eco1,core_area_um2,8206.12
+mf_partition_eco1,die_area_um2,8615.81
+mf_partition_eco1,excepted_endpoints,750
+mf_partition_eco1,exceptions,20
+mf_partition_eco1,hold_slack_ns,0.00376
+mf_partition_eco1,max_delays_ns,1
+mf_partition_eco1,period_ns,1
+mf_partition_eco1,power_mw,24.4193
+mf_partition_eco1,setup_slack_ns,0.056155
+mf_partition_eco1,synth_cells,14913
+mf_partition_eco1,timed_endpoints,14061
+mf_partition_eco1,wire_length_um,100998

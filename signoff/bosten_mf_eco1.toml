@@ -29,7 +29,7 @@ lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fake
 # top's database holds as routing obstructions of its own instead.
 [[macro]]
 name = "mf_partition"
-lef = "build/flow/bosten_mf/route_views/mf_partition.lef"
+lef = "build/eco1/flow/bosten_mf/route_views/mf_partition.lef"
 gds = "build/eco1/flow/mf_partition/results/asap7/mf_partition/eco1/6_final.gds"
 lib = { slow = "$partition_views/mf_partition_slow.lib", typical = "$partition_views/mf_partition_typical.lib", fast = "$partition_views/mf_partition_fast.lib" }
 report = "build/signoff/mf_partition_eco1/report.json"

@@ -14,9 +14,11 @@ gds = "build/eco1/flow/mf_partition/results/asap7/mf_partition/eco1/6_final.gds"
 start = "build/flow/mf_partition/results/asap7/mf_partition/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The patch's resynthesized difference is 347 cells (14,899 to 15,246), the estimate of cells added. Each
-# added cell drives one net, the changed logic reads 112 nets of the released layout, and a new cell's pins
-# need about one net that crosses its site moved aside, so the estimate of nets routed again is 806.
+# The estimates come from the patch's first form, with the compare in set_count, whose resynthesized
+# difference is 347 cells (14,899 to 15,246). Each added cell drives one net, the changed logic reads 112
+# nets of the released layout, and a new cell's pins need about one net that crosses its site moved aside,
+# so the estimate of nets routed again is 806. The patch as released resynthesizes to 14 cells more, as
+# synthesis folds the kept count into the loop's own gates, which the ECO may not change.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -218,9 +220,10 @@ build = "patch -d build/eco1/source -p1 < tests/faults/eco1/macro_row.patch"
 fails = "bench"
 
 # HAND-OFF VIEWS
-# The ECO changes no pin, so its abstract is release 1.1's.
+# The ECO changes no pin. The abstract differs from release 1.1's in the partition's own wires that it
+# obstructs in the pin strip, which the full route moved.
 [[rebuilt]]
-committed = "views/mf_partition.lef"
+committed = "views/eco1/mf_partition.lef"
 built = "build/eco1/flow/mf_partition/views/mf_partition.lef"
 
 [[rebuilt]]
