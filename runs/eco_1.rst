@@ -181,6 +181,9 @@ again fails and stands in ``signoff/pending``::
    nets routed again          -                9,552
    =========================  ===============  ===============
 
+partition-signoff-eco1-4, the same layout with the pending row in place, gives SIGNOFF OPEN: 31 checks
+pass, the record check within 2% among them, and the goal is open.
+
 Not done: the changed nets alone were not routed to a layout that sign-off passes, so the goal on nets
 routed again is missed and ``--release`` can't pass for the partition. The DRC deck ran on 36 of 90
 windows.
@@ -202,7 +205,7 @@ stand in ``signoff/pending``::
 
 The first needs the top's database to take the new abstract, a scripted ECO on the top that we did not
 make; the second follows from the partition's open goal. ``make flat-timing-eco1`` passes (flat-timing-6,
-``runs/rebudget.rst``, section Release 1.2), and ``make handoff`` builds release 1.2's hand-off (29 files,
+``runs/rebudget.rst``, section Release 1.2), ``make own-checks-eco1`` passes, and ``make handoff`` builds release 1.2's hand-off (29 files,
 HANDOFF GDS PASS, HANDOFF SDC PASS).
 
 Not run: ``signoff run --release`` on either configuration, which the pending items fail by rule, and

@@ -73,3 +73,5 @@ partition-signoff-eco1-3,sign-off,0.0562,0,0.0038,0,0,2525.6,"release 1.2 partit
 top-signoff-eco1-1,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.1's top on the release 1.2 partition views and assembled GDS: 29 checks pass (LVS, DRC 100 windows, routing against the new abstract); macros fails as the layout was made with release 1.1's abstract, levels as the partition is open; both pending"
 flat-timing-6,flat timing,0.0353,,0.0018,,,,"release 1.2: FLAT TIMING PASS, func SS setup +35.3 ps, FF hold +4.1 ps; shift FF hold +1.8 ps; port report: every input within its limit, smallest margin 15.6 ps at FF"
 handoff-2,hand-off,,,,,,,"release 1.2 hand-off (make handoff): 29 files from the eco1 sign-off runs and results, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"
+partition-signoff-eco1-4,sign-off,0.0562,0,0.0038,0,0,2525.6,"rerun of partition-signoff-eco1-3's layout with the pending row: SIGNOFF OPEN, 31 checks pass (record check within 2%), open: goals (nets_rerouted)"
+own-checks-eco1-1,own checks,0.0353,,0.0018,,,,"make own-checks-eco1 on release 1.2: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 22.62% partition and 6.00% top, clock report, IR sum 1.822%, flat timing"
