@@ -55,21 +55,18 @@ ECO1_SETTINGS = $(DONT_USE) $(OVERRIDES)
 eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mf_partition/config.mk \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)"
 
-# ECO1_ROUTE=full routes every net again on the patched placement, with every cell fixed. ECO1_ROUTE=changed
-# routes the changed nets alone (eco/mf_partition_eco1_route.py), which left corner-spacing markers against
-# the held wires that sign-off refuses (runs/eco_1.rst).
-ECO1_ROUTE ?= full
-ECO1_LOGS  := $(ECO1_WORK)/logs/asap7/mf_partition/eco1
-
-# Nets whose wires on M1 to M3 pass within this distance of a new cell are routed again with it, and so are,
-# in a next round, the nets within ECO1_ROUND_UM of a violation that a round leaves. The layers are the
-# partition flow's (flow/mf_partition/config.mk and the platform).
-ECO1_NEIGHBOUR_UM   := 0.0
-ECO1_ROUND_UM       := 1.0
+# ECO1_ROUTE=changed routes the changed nets and holds every other net's wires (eco/mf_partition_eco1_route.py).
+# ECO1_ROUTE=full routes every net again on the patched placement, with every cell fixed, the fallback that
+# release 1.2 first used (runs/eco_1.rst). A round of the changed route that stops on a pin without access
+# adds that pin's net and starts again, at most ECO1_ROUNDS rounds. The layers are the partition flow's
+# (flow/mf_partition/config.mk and the platform).
+ECO1_ROUTE          ?= changed
+ECO1_ROUNDS         := 6
+ECO1_LOGS           := $(ECO1_WORK)/logs/asap7/mf_partition/eco1
 ECO1_ROUTING_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4
 
 $(eval $(call eco1_hash,layout,$(RELEASE_PARTITION_DONE) eco/mf_partition_eco1.tcl eco/mf_partition_eco1_route.py,\
-  $(ECO1_SETTINGS) $(ECO1_ROUTE) $(ECO1_NEIGHBOUR_UM) $(ECO1_ROUND_UM),$(RELEASE_PARTITION_DONE)))
+  $(ECO1_SETTINGS) $(ECO1_ROUTE) $(ECO1_ROUNDS),$(RELEASE_PARTITION_DONE)))
 $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.hash
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
@@ -80,9 +77,10 @@ $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.hash
 	  ECO_SPEF=6_0_start.spef RUN_SCRIPT=$(CURDIR)/eco/mf_partition_eco1.tcl RUN_LOG_NAME_STEM=7_eco1_patch run
 ifeq ($(ECO1_ROUTE),changed)
 	ECO_PLACED_ODB=$(ECO1_RESULTS)/6_1_eco_placed.odb ECO_ROUTED_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
-	  REPORTS_DIR=$(ECO1_WORK)/reports/asap7/mf_partition/eco1 NUM_CORES=$(NUM_CORES) ECO_NEIGHBOUR_UM=$(ECO1_NEIGHBOUR_UM) ECO_ROUND_UM=$(ECO1_ROUND_UM) \
+	  REPORTS_DIR=$(ECO1_WORK)/reports/asap7/mf_partition/eco1 NUM_CORES=$(NUM_CORES) ECO_ROUNDS=$(ECO1_ROUNDS) \
 	  FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl $(ECO1_ROUTING_LAYERS) \
 	  ECO_JOIN_FILE=$(ECO1_RESULTS)/7_eco1_joined.txt ECO_ROUTE_SCRIPT=$(CURDIR)/eco/mf_partition_eco1_route.py \
+	  ECO_ROUTE_LOG=$(ECO1_LOGS)/7_eco1_route.log \
 	  $(OPENROAD) -python -no_splash -exit eco/mf_partition_eco1_route.py \
 	  > $(ECO1_LOGS)/7_eco1_route.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/7_eco1_route.log; exit 1; }
 	grep '^ECO route' $(ECO1_LOGS)/7_eco1_route.log

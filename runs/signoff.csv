@@ -55,11 +55,11 @@ mf_partition_eco1,core_area_um2,8206.12
 mf_partition_eco1,die_area_um2,8615.81
 mf_partition_eco1,excepted_endpoints,750
 mf_partition_eco1,exceptions,20
-mf_partition_eco1,hold_slack_ns,0.00376
+mf_partition_eco1,hold_slack_ns,0.0031
 mf_partition_eco1,max_delays_ns,1
 mf_partition_eco1,period_ns,1
-mf_partition_eco1,power_mw,24.4193
-mf_partition_eco1,setup_slack_ns,0.056155
+mf_partition_eco1,power_mw,24.4226
+mf_partition_eco1,setup_slack_ns,0.055747
 mf_partition_eco1,synth_cells,14913
 mf_partition_eco1,timed_endpoints,14061
-mf_partition_eco1,wire_length_um,100998
+mf_partition_eco1,wire_length_um,100943
