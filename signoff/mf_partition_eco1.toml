@@ -220,8 +220,7 @@ build = "patch -d build/eco1/source -p1 < tests/faults/eco1/macro_row.patch"
 fails = "bench"
 
 # HAND-OFF VIEWS
-# The ECO changes no pin. The abstract differs from release 1.1's in the partition's own wires that it
-# obstructs in the pin strip, which the full route moved.
+# The ECO changes no pin and routes no wire in the pin strip, so the abstract equals release 1.1's.
 [[rebuilt]]
 committed = "views/eco1/mf_partition.lef"
 built = "build/eco1/flow/mf_partition/views/mf_partition.lef"
