@@ -15,7 +15,7 @@ no partition layout, so the bench and model results of release 1.0 stand for it 
 
 Release 1.2 changes the feedback update (row E1), as an ECO on release 1.1's routed partition. Row E1 is
 judged on the patched copy of the sources, which ``eco/mf_partition_eco1.patch`` makes, in the sign-off
-run partition-signoff-eco1-3 (bench and the two planted mutants), ``make eco1-mutants`` and ``make
+run partition-signoff-eco1-5 (bench and the two planted mutants), ``make eco1-mutants`` and ``make
 model-eco1``.
 
 .. list-table::

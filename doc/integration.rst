@@ -16,17 +16,14 @@ that makes a feedback update keep the larger count (``runs/eco_1.rst``), from th
 1.1's top, from ``build/signoff/bosten_mf_eco1``, whose GDS is merged again with the patched partition in
 ``build/eco1/flow/bosten_mf``.
 
-Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The ECO routed the
-partition again in full on its released placement with the new cells (``runs/eco_1.rst``), so the
-partition's own wires moved:
+Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The ECO routed only the
+nets of its new cells and the nets that cross them (``runs/eco_1.rst``), none of them in the pin strip:
 
-- The abstract differs from release 1.1's in 63 of the rectangles that obstruct the partition's own wires
-  in the 0.5 um pin strip. Pins, outline and the other obstructions are unchanged. The top's sign-off of
-  release 1.2 reads a route view of the new abstract.
-- The timing views differ by up to 5.3 ps on an arc at SS (3.7 ps at FF), in the cell's area (4,712.1 to
-  4,727.0 um2) and in the capacitance of some input pins (``clk`` 9.30 to 9.38 fF at SS).
-- The boundary files differ in ``clk``'s transition limit (46.9 to 47.2 ps at SS, 30.5 to 30.6 ps at TT)
-  and in the registers' mean clock latency (``clk`` 0.3 ps and ``ring_clk`` 0.1 ps earlier).
+- The abstract is byte for byte release 1.1's.
+- The timing views differ by at most 0.07 ps on an arc (``frame_pos[10]``'s setup check at SS), in the
+  cell's area (4,712.1 to 4,727.0 um2) and in ``clk``'s pin capacitance (9.30 to 9.33 fF at SS).
+- The boundary files differ in the registers' mean ``clk`` latency (0.4 ps later at SS, 0.3 ps at TT,
+  0.2 ps at FF) and in ``clk``'s transition limit (46.9 to 47.0 ps at SS, 21.9 to 21.8 ps at FF).
 
 .. table:: Files in build/handoff
 

@@ -46,7 +46,8 @@ their span filled by 182 new fill cells.
 Routing the changed nets
 ------------------------
 
-Several attempts were needed to route the changed nets alone:
+Twelve attempts were needed to route the changed nets alone. Attempts 1 to 9 were made first, and release
+1.2 was routed in full after them (The full route, below). Attempts 10 to 12 came later and replaced it.
 
 .. table:: Routing attempts
 
@@ -80,133 +81,167 @@ Several attempts were needed to route the changed nets alone:
                                                             violation; sign-off still found 161 corner
                                                             markers on M2 and M3, none from patches now
    9    as 8, and the held nets whose convex corners come   round 1: 618 nets, 7 violations and 297 corners;
-        within 20 nm of a rerouted wire's join the next     round 2: 985 nets, no violation, 314 corners;
+        within 20 nm of a rerouted wire join the next       round 2: 985 nets, no violation, 314 corners;
         round                                               round 3: 1,299 nets; stopped, as each round left
                                                             as many corners at its new edge
+   10   as 2, and a net whose pin stops the router          round 1 stopped on ``SE`` as in attempt 2, round 2
+        (DRT-1231) loses its wires too, in a next round     on ``SI`` of ``g_subbank[2].u_subbank.loop_row[2]``;
+        started afresh                                      round 3 passed the third pass and held at 221
+                                                            violations from the 4th to the 14th; stopped
+   11   as 10 from round 3, with the clock tree's           650, 76, 66 violations in the first three passes,
+        non-default rules taken off while the detailed      then 16 from the 8th to the 10th, shorts of new
+        router runs                                         cells' nets against held nets at the new cells;
+                                                            stopped
+   12   as 11, with the nets whose wires or vias cross a    no violation after the 7th pass, 625 nets (6
+        new cell routed again as well (379)                 threads); sign-off's routing check and DRC pass
+                                                            on it, 690 nets routed again
    ===  ==================================================  ==================================================
 
-- The cause of attempts 2 and 3: in an incremental run the detailed router makes pin access patterns only
-  for the instances of the nets that it routes, and from its third pass on it rips up every net in a
-  window, other nets too, whose pins then have no access point. ``pin_access`` makes no more of them.
-- The causes of attempt 7: the path iterator of the database gives a wire's segments and vias, not its
-  patches (``RECT`` in the wire's data, 26,715 in 10,872 nets of the released partition), so the router
-  did not see them, and its end-of-line markers came from those. The corner markers remained in attempt 8:
-  the router keeps its wires apart from special wires, but it does not hold them to the corner-to-corner
-  rule of M2 and M3 (``LEF58_CORNERSPACING``, 20 nm), which sign-off's routing check and the DRC deck
-  (M2.S.6, M3.S.6) apply. Each marker paired a rerouted net with a held one, and every ring of held nets
-  that joined left the same count of corners at its own edge (attempt 9).
+- Attempts 2 and 3 stopped because a held net met a pin away from the router's access points. Our
+  earlier reading, that the router makes pin access only for the instances of the nets that it routes, was
+  wrong: the log of attempt 2 shows pin access for all 41,685 instances. ``SE`` of that register is an M1
+  bar from x = 72.949 to 73.988 um, its released wire lands on it at x = 72.960 and 72.981 um, and its
+  preferred access point is at x = 73.953 um. In the router's source, a pin that a wire in a window lands
+  on takes only the access points inside that window, and the third pass shifts the windows by five
+  gcells, so a window can hold the landing and none of the access points. Destroying that net's wires too
+  (attempt 10) moves the stop to the next such pin, two in all.
+- Attempts 4 to 9 held the other nets as special wires. The router keeps its wires apart from special
+  wires, but it does not hold them to the corner-to-corner rule of M2 and M3 (``LEF58_CORNERSPACING``,
+  20 nm), which sign-off's routing check and the DRC deck (M2.S.6, M3.S.6) apply, and every ring of held
+  nets that joined left the same count of corners at its own edge (attempt 9). The path iterator of the
+  database also leaves a wire's patches out (``RECT`` in the wire's data, 26,715 in 10,872 nets of the
+  released partition), which attempt 8 copied from the raw data.
+- The 221 violations of attempt 10 were mostly spacing between clock nets and the rails: 177 of 275 after
+  its first pass, 124 on M2 and 53 on M1, all on clock nets with the tree's non-default rules (70 nets,
+  ``CTS_NDR_*``), whose wires have not changed since release 1.1. The router judged those held wires by
+  the rule's spacing and could not mend them. Sign-off's routing check holds nets with a non-default rule
+  to the LEF's spacing and passes them, and so does the deck. With the rules off while the router runs,
+  and back on before the database is written, those markers are gone (attempt 11).
+- The 16 violations of attempt 11 sat at the new cells, where held nets that cross a cell block its pins.
+  Routing those nets too (attempt 12) cleared them.
 
-Holding the other nets as special wires cannot give a layout that sign-off passes while the router skips
-that rule against them, and the router rips up the nets themselves without their pin access. Attempts 1
-to 9 are the three and more that the plan allows, so the ECO now routes the patched placement in full, with
-every cell fixed (``ECO1_ROUTE=full`` in ``mk/eco.mk``): every signal net loses its wires and the flow's
-global and detailed router take the whole block again, on the released placement with the 132 new cells.
-The route of the changed nets stays in ``eco/mf_partition_eco1_route.py`` (``ECO1_ROUTE=changed``), and
-the goal on nets routed again is listed as missed in ``signoff/pending``.
+What ``make eco1-layout`` does now (``ECO1_ROUTE=changed``, ``eco/mf_partition_eco1_route.py``):
 
-What ``ECO1_ROUTE=changed`` does:
+- The nets of the new cells (244) and every net whose wires or vias cross a new cell (379) lose their
+  wires and get guides from a full global route. Every other net keeps its wires and loses its guides.
+- The clock nets' non-default rules are taken off, the detailed router runs with 64 passes at most, and
+  the rules go back on.
+- Where the router stops on DRT-1231, the script adds that pin's net and starts a new round from the
+  placed database, six rounds at most. It fails on any violation or antenna left.
 
-- The nets of the new cells and every net whose wires on M1 to M3 cross a new cell are routed again. A
-  full global route gives them guides; an incremental one gave none to the new cells' nets, which the
-  database held before it started. The other nets' guides are cleared.
-- Every other net's wire is set aside, and a special net without pins stands in for it with the same
-  shapes, patches included, so the router routes around them and rips none of them up. With the shapes on
-  the nets themselves, made special, the router routed the block clean and then crashed while it wrote
-  the access points of those nets' signal pins back to the database.
-- After each round every held net gets its own wire back, and the script checks that every shape equals
-  what the net had before. The held nets within 1 um of a violation, or with a convex corner within 20 nm
-  of a rerouted wire, join the changed nets, and the next round starts in a new session, up to three: a
-  second round in the same session stalled at over 200 violations, as the router had kept the held shapes
-  of the first.
+On eight threads the first round routed clean, with no stop::
 
-.. code-block:: text
+   ECO route: round 1, 244 nets of new cells, 379 beside them, 0 named by earlier rounds
+   [INFO DRT-0199]   Number of violations = 2200.
+   [INFO DRT-0199]   Number of violations = 106.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:47:23, elapsed time = 00:06:59, memory = 6580.98 (MB), peak = 8340.38 (MB)
+   ECO route: 623 nets routed in round 1, no violation
+   [INFO FLW-0970] After the patch: setup 55.7 ps, hold 3.1 ps, loop 151.8, 100.9, 79.4, 55.7 ps, 0 slew violations
+   [INFO FLW-0975] Setup round 1: 0 cells to SLVT.
 
-   ECO route: 618 nets to route, 16522 nets held
-   ECO route: 16522 held nets have their wires back unchanged, 7 violations
-   ECO route: 297 corners closer than 20 to a held wire
-   ECO route: round 1 left 304 violations, 367 held nets join
-   ECO route: 985 nets to route, 16155 nets held
-   ECO route: round 2 left 314 violations, 314 held nets join
-   ECO route: 1299 nets to route, 15841 nets held
+No antenna violation. The timing step found nothing to swap. The loop figures are the worst setup slack
+into F1 of each sub-bank, at SS with the extracted parasitics, as in ``runs/partition_loop.rst`` but on
+the routed database: sub-bank 3's loop, the partition's worst path in release 1.1, gained 16.4 ps, and
+every other sub-bank's kept or gained slack.
+
+.. table:: Read-modify-write loop slack, SS, ps
+
+   ========  ===========  ====================  ======================
+   sub-bank  release 1.1  full route (before)   changed nets (now)
+   ========  ===========  ====================  ======================
+   0         151.5        144.8                 151.8
+   1         79.2         87.5                  100.9
+   2         96.7         78.3                  79.4
+   3         39.3         56.2                  55.7
+   ========  ===========  ====================  ======================
+
+Sub-bank 2 lost 17.3 ps in both routes, so that comes from the new cells' load on its loop, not from the
+wiring of other nets.
+
+The abstract is byte for byte release 1.1's, since no wire in the pin strip moved. The timing views moved
+by at most 0.07 ps on an arc (``frame_pos[10]``'s setup check at SS), ``clk``'s pin capacitance by
+0.03 fF, the registers' mean ``clk`` latency by 0.4 ps later at SS, and the cell's area from 4,712.1 to
+4,727.0 um2.
 
 The full route
 --------------
 
-``make eco1-layout`` with ``ECO1_ROUTE=full`` takes the same patched and legalized placement, removes every
-signal net's wires and routes the block with the flow's global and detailed router, 5,425 violations after
-the first pass and none after the ninth. No antenna violation. The timing step of the script then found
-nothing to swap::
-
-   [INFO FLW-0970] Release 1.1: setup 39.3 ps, hold 2.7 ps, loop 151.5, 79.2, 96.7, 39.3 ps, 0 slew violations
-   [INFO FLW-0971] 132 cells added in 4 sub-banks, 244 nets touched.
-   [INFO FLW-0975] Wires of 17008 nets taken out, every net to route.
-   [INFO FLW-0970] After the patch: setup 56.2 ps, hold 3.8 ps, loop 144.8, 87.5, 78.3, 56.2 ps, 0 slew violations
-   [INFO FLW-0975] Setup round 1: 0 cells to SLVT.
-
-The loop figures are the worst setup slack into F1 of each sub-bank, at SS with the extracted parasitics,
-as in ``runs/partition_loop.rst`` but on the routed database. Sub-bank 3's loop, the partition's worst path
-in release 1.1, gained 16.9 ps from the new wiring, and sub-bank 2's lost 18.4 ps.
-
-The partition's own wires moved with the route, so its abstract differs from release 1.1's in 63
-rectangles that obstruct those wires in the pin strip. Its views and boundary files moved a little too
-(``doc/integration.rst``, section What is handed over).
+Before attempts 10 to 12, release 1.2 took the same patched and legalized placement, removed every signal
+net's wires and routed the block with the flow's global and detailed router (``ECO1_ROUTE=full``, still in
+``mk/eco.mk``): 5,425 violations after the first pass and none after the ninth, setup +56.2 ps, hold
++3.8 ps. It routed 9,552 nets again against a goal of 806, and moved 63 of the partition's own wires in
+the abstract's pin strip, where release 1.1's top was routed against the old ones. Its sign-off runs are
+partition-signoff-eco1-3 and -4 and top-signoff-eco1-1 (``runs/runs.csv``).
 
 Sign-off
 --------
 
-partition-signoff-eco1-3 (``signoff run signoff/mf_partition_eco1.toml -j 14 --record``): 30 checks
-pass, among them equivalence against the resynthesized patched RTL, frozen (ports, pins, pin order,
-outline, clock tree, placement) and the two planted mutants of the kept count. The goal on nets routed
-again fails and stands in ``signoff/pending``::
+partition-signoff-eco1-5 (``signoff run signoff/mf_partition_eco1.toml -j 14 --record``) on the route of
+the changed nets: SIGNOFF PASS, 31 checks, among them equivalence against the resynthesized patched RTL,
+frozen (ports, pins, pin order, outline, clock tree, placement), the two planted mutants of the kept count
+and the ECO's goals::
 
-   PASS  equiv        6 of 6 items passed, 98 s
-   PASS  frozen       6 of 6 items passed, 74 s
-   PASS  routing      6 of 6 items passed, 133 s
-   PASS  drc          3 of 3 items passed, 305 s
-   FAIL  goals        3 of 4 items passed, 0 s
-           fail nets_rerouted: 9552 (at most 806)
+   PASS  equiv        6 of 6 items passed, 68 s
+   PASS  frozen       6 of 6 items passed, 77 s
+   PASS  routing      6 of 6 items passed, 137 s
+   PASS  drc          3 of 3 items passed, 314 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 91 s
+   SIGNOFF PASS mf_partition_eco1: 31 passed; not applicable: antenna, levels, record
+
+Its routing check notes that nets with a non-default rule were held to the LEF's spacing, the rule the
+router now worked to as well.
 
 .. table:: Partition, release 1.1 against release 1.2
 
-   =========================  ===============  ===============
-   figure                     release 1.1      release 1.2
-   =========================  ===============  ===============
-   setup slack, SS            +39.3 ps         +56.2 ps
-   hold slack, FF             +2.7 ps          +3.8 ps
-   cell area                  2,510.8 um2      2,525.6 um2
-   wire length                100,131 um       100,998 um
-   power                      24.42 mW         24.42 mW
-   IR drop                    0.51%            0.50%
-   cells added, moved         -                132, 0
-   nets routed again          -                9,552
-   =========================  ===============  ===============
+   =========================  ===============  ======================  ======================
+   figure                     release 1.1      full route (before)     changed nets (now)
+   =========================  ===============  ======================  ======================
+   sign-off run               partition-       partition-signoff-      partition-signoff-
+                              signoff-3        eco1-3                  eco1-5
+   setup slack, SS            +39.3 ps         +56.2 ps                +55.7 ps
+   hold slack, FF             +2.7 ps          +3.8 ps                 +3.1 ps
+   cell area                  2,510.8 um2      2,525.6 um2             2,525.6 um2
+   wire length                100,131 um       100,998 um              100,943 um
+   power                      24.42 mW         24.42 mW                24.42 mW
+   IR drop                    0.51%            0.50%                   0.51%
+   cells added, moved         -                132, 0                  132, 0
+   nets routed again          -                9,552                   688 (goal 806)
+   =========================  ===============  ======================  ======================
 
-partition-signoff-eco1-4, the same layout with the pending row in place, gives SIGNOFF OPEN: 31 checks
-pass, the record check within 2% among them, and the goal is open.
-
-Not done: the changed nets alone were not routed to a layout that sign-off passes, so the goal on nets
-routed again is missed and ``--release`` can't pass for the partition. The DRC deck ran on 36 of 90
-windows.
+The DRC deck ran on 36 of the 90 windows, as at every partition sign-off.
 
 The top on the patched partition
 --------------------------------
 
-top-signoff-eco1-1 (``signoff run signoff/bosten_mf_eco1.toml -j 14 --record``) signs off release 1.1's top
+top-signoff-eco1-2 (``signoff run signoff/bosten_mf_eco1.toml -j 14 --record``) signs off release 1.1's top
 on the patched partition's views and route view, with the assembled GDS merged again from the patched
-partition: 29 checks pass, LVS and the sampled DRC of the assembled GDS among them, and the top's routing
-check against the new abstract. Setup +35.3 ps and hold +1.8 ps, as in release 1.1. Two checks fail and
-stand in ``signoff/pending``::
+partition: SIGNOFF PASS, 31 checks. The top's layout is release 1.1's, made with the same abstract, so
+the macros check passes now, and so does the levels check on the partition's pass::
 
-   FAIL  macros       10 of 11 items passed, 37 s
-           fail lef/mf_partition: 4 differences from the LEF that the layout was made with: the obstructions
-           on M2, the obstructions on M3, the obstructions on M4, the obstructions on M5
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail mf_partition: build/signoff/mf_partition_eco1/report.json says FAIL
+   PASS  macros       11 of 11 items passed, 29 s
+   PASS  routing      6 of 6 items passed, 228 s
+   PASS  lvs          7 of 7 items passed, 330 s
+   PASS  drc          3 of 3 items passed, 655 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS bosten_mf_eco1: 31 passed; not applicable: frozen, antenna, record
 
-The first needs the top's database to take the new abstract, a scripted ECO on the top that we did not
-make; the second follows from the partition's open goal. ``make flat-timing-eco1`` passes (flat-timing-6,
-``runs/rebudget.rst``, section Release 1.2), ``make own-checks-eco1`` passes, and ``make handoff`` builds release 1.2's hand-off (29 files,
-HANDOFF GDS PASS, HANDOFF SDC PASS).
+Setup +35.3 ps and hold +1.8 ps, 112.66 mW and 1.32% IR drop, as in release 1.1. The top needed no ECO of
+its own.
 
-Not run: ``signoff run --release`` on either configuration, which the pending items fail by rule, and
-``make signoff`` from a clean checkout.
+Release bars
+------------
+
+``signoff run --release`` on both configurations, the partition first (partition-release-eco1-1,
+top-release-eco1-1)::
+
+   SIGNOFF PASS mf_partition_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bosten_mf_eco1: 32 passed; not applicable: frozen, antenna
+
+Both record checks passed, 18 of 18 items each, every figure equal to what ``runs/signoff.csv`` holds for
+the configuration, written by partition-signoff-eco1-5 and top-signoff-eco1-2.

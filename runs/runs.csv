@@ -75,3 +75,11 @@ flat-timing-6,flat timing,0.0353,,0.0018,,,,"release 1.2: FLAT TIMING PASS, func
 handoff-2,hand-off,,,,,,,"release 1.2 hand-off (make handoff): 29 files from the eco1 sign-off runs and results, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"
 partition-signoff-eco1-4,sign-off,0.0562,0,0.0038,0,0,2525.6,"rerun of partition-signoff-eco1-3's layout with the pending row: SIGNOFF OPEN, 31 checks pass (record check within 2%), open: goals (nets_rerouted)"
 own-checks-eco1-1,own checks,0.0353,,0.0018,,,,"make own-checks-eco1 on release 1.2: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 22.62% partition and 6.00% top, clock report, IR sum 1.822%, flat timing"
+eco1-route-10,eco,,,,,221,,"as eco1-route-2, and a net whose pin stops the router (DRT-1231) loses its wires in a next round: rounds 1 and 2 stopped on SE of g_subbank[3].u_subbank.loop_way[9] and SI of g_subbank[2].u_subbank.loop_row[2]; round 3 held at 221 violations from pass 4 to 14, 177 of 275 after pass 1 spacing of clock nets with the tree's non-default rules to the rails; stopped"
+eco1-route-11,eco,,,,,16,,"as eco1-route-10 from round 3, the clock nets' non-default rules off while the detailed router runs: 650, 76, 66 violations, then 16 from pass 8 to 10, shorts at the new cells against held nets that cross them; stopped"
+eco1-route-12,eco,,,,,0,,"as eco1-route-11 with the nets crossing a new cell routed too (625 nets, six threads): clean after 7 passes; sign-off's routing, DRC (36 windows) and frozen checks pass, 690 nets routed again"
+eco1-changed-1,eco,0.0557,,0.0031,0,0,,"make eco1-layout with ECO1_ROUTE=changed on eight threads: 623 nets routed in one round, 2200 violations after pass 1 and none after pass 7, no antenna violation, no Vt swap; loop 151.8, 100.9, 79.4, 55.7 ps; abstract byte for byte release 1.1's, arcs within 0.07 ps"
+partition-signoff-eco1-5,sign-off,0.0557,0,0.0031,0,0,2525.6,"release 1.2 partition on the route of the changed nets: SIGNOFF PASS, 31 checks; cells added 132, moved 0, nets routed again 688 of at most 806; 24.42 mW, IR 0.51%"
+top-signoff-eco1-2,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.1's top on the release 1.2 views and assembled GDS: SIGNOFF PASS, 31 checks, macros and levels pass now; 112.66 mW, IR 1.32%"
+partition-release-eco1-1,sign-off,0.0557,0,0.0031,0,0,2525.6,"signoff run signoff/mf_partition_eco1.toml --release on partition-signoff-eco1-5's layout: SIGNOFF PASS, 32 checks, record check within 2%"
+top-release-eco1-1,sign-off,0.0353,,0.0018,0,0,2802.0,"signoff run signoff/bosten_mf_eco1.toml --release after partition-release-eco1-1: SIGNOFF PASS, 32 checks, record check within 2%"

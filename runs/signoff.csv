@@ -26,7 +26,7 @@ bosten_mf_eco1,exceptions,16
 bosten_mf_eco1,hold_slack_ns,0.001794
 bosten_mf_eco1,max_delays_ns,1
 bosten_mf_eco1,period_ns,1
-bosten_mf_eco1,power_mw,112.649
+bosten_mf_eco1,power_mw,112.662
 bosten_mf_eco1,setup_slack_ns,0.035271
 bosten_mf_eco1,synth_cells,15160
 bosten_mf_eco1,timed_endpoints,13853
