@@ -62,9 +62,9 @@ Twelve attempts were needed to route the changed nets alone. Attempts 1 to 9 wer
         cleared                                             ``g_subbank[3].u_subbank.loop_way[9]``, a net that
                                                             the ECO does not touch; 820 then 269 violations
                                                             before it
-   3    as 2, with ``pin_access`` for the whole block first  the same DRT-1231 on the same pin
-        and a site of padding on each side of the new
-        cells
+   3    as 2, with ``pin_access`` for the whole block       the same DRT-1231 on the same pin
+        first and a site of padding on each side of the
+        new cells
    4    as 2, with every other net's wires set aside and    26 violations left after six passes, wires of held
         copied as special wires of their own nets           nets over the new cells' pins; stopped
    5    as 4, with every net whose M1 to M3 wires come      routed clean, then a crash while the router wrote

@@ -83,3 +83,6 @@ partition-signoff-eco1-5,sign-off,0.0557,0,0.0031,0,0,2525.6,"release 1.2 partit
 top-signoff-eco1-2,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.1's top on the release 1.2 views and assembled GDS: SIGNOFF PASS, 31 checks, macros and levels pass now; 112.66 mW, IR 1.32%"
 partition-release-eco1-1,sign-off,0.0557,0,0.0031,0,0,2525.6,"signoff run signoff/mf_partition_eco1.toml --release on partition-signoff-eco1-5's layout: SIGNOFF PASS, 32 checks, record check within 2%"
 top-release-eco1-1,sign-off,0.0353,,0.0018,0,0,2802.0,"signoff run signoff/bosten_mf_eco1.toml --release after partition-release-eco1-1: SIGNOFF PASS, 32 checks, record check within 2%"
+flat-timing-7,flat timing,0.0353,,0.0018,,,,"release 1.2 on the route of the changed nets (make own-checks-eco1): FLAT TIMING PASS, func SS setup +35.3 ps, FF hold +3.1 ps; shift FF hold +1.8 ps; budget figures within 0.6 ps of release 1.1's; port report: every input within its limit, smallest margin 15.5 ps at FF"
+own-checks-eco1-2,own checks,0.0353,,0.0018,,,,"make own-checks-eco1 after partition-release-eco1-1 and top-release-eco1-1: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 22.62% partition and 6.00% top, clock report, IR sum 1.825%, flat timing (flat-timing-7)"
+handoff-3,hand-off,,,,,,,"release 1.2 hand-off (make handoff) from the route of the changed nets: 29 files, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"
