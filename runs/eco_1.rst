@@ -116,7 +116,10 @@ Twelve attempts were needed to route the changed nets alone. Attempts 1 to 9 wer
   ``CTS_NDR_*``), whose wires have not changed since release 1.1. The router judged those held wires by
   the rule's spacing and could not mend them. Sign-off's routing check holds nets with a non-default rule
   to the LEF's spacing and passes them, and so does the deck. With the rules off while the router runs,
-  and back on before the database is written, those markers are gone (attempt 11).
+  and back on before the database is written, those markers are gone (attempt 11). After the route we compared
+  every net's segments and vias between the released database and the ECO's: 484 nets differ (sign-off
+  counts 688 routed again), 21 of them clock nets, none with a non-default rule, so no wire lost the
+  rule's spacing.
 - The 16 violations of attempt 11 sat at the new cells, where held nets that cross a cell block its pins.
   Routing those nets too (attempt 12) cleared them.
 
