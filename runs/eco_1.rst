@@ -209,6 +209,8 @@ router now worked to as well.
                               signoff-3        eco1-3                  eco1-5
    setup slack, SS            +39.3 ps         +56.2 ps                +55.7 ps
    hold slack, FF             +2.7 ps          +3.8 ps                 +3.1 ps
+   worst slew, SS             309.2 ps         309.2 ps                309.2 ps
+   clock slew                 40.5 ps          -                       40.6 ps
    cell area                  2,510.8 um2      2,525.6 um2             2,525.6 um2
    wire length                100,131 um       100,998 um              100,943 um
    power                      24.42 mW         24.42 mW                24.42 mW
@@ -217,7 +219,9 @@ router now worked to as well.
    nets routed again          -                9,552                   688 (goal 806)
    =========================  ===============  ======================  ======================
 
-The DRC deck ran on 36 of the 90 windows, as at every partition sign-off.
+The worst slew at SS is the input buffer of a port (``input551/A``, limit 320 ps), unchanged, and no pin
+is over its limit at any corner. The full route's slew figures were not kept. The DRC deck ran on 36 of the
+90 windows, as at every partition sign-off.
 
 The top on the patched partition
 --------------------------------
