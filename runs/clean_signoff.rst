@@ -16,6 +16,8 @@ N/A there; ``signoff lock`` passes in the project's own checkout.
    clean-signoff-2  48295bf   both levels SIGNOFF PASS, own checks pass        108 min     1 min
    clean-signoff-3  9e63912   both levels SIGNOFF PASS, own checks pass        123 min     1 min
    clean-signoff-4  ea78a04   both levels SIGNOFF PASS, own checks pass        131 min     1 min
+   clean-signoff-5  a7d3840   four configurations SIGNOFF PASS, own checks     194 min     1 min
+                              of both releases pass
    ===============  ========  ==============================================  ==========  ==========
 
 clean-signoff-1
@@ -110,3 +112,37 @@ The signoff part took 7,874 s and the hand-off 65 s, with the machine otherwise 
 Against the hand-off built in the project's build folder from the layouts of top-signoff-11 and
 partition-signoff-3, the netlists, views, boundary files and SDCs are equal byte for byte, and the SPEF
 files differ in their ``*DATE`` line alone. The GDS files differ too; we did not look at which records.
+
+clean-signoff-5
+---------------
+
+Release 1.2, started with plain ``make signoff`` and ``make handoff`` in a fresh clone of ``a7d3840`` with
+an empty ``HOME``, while the project's build folder held the same design and other runs shared the machine
+for the first hour. ``make signoff`` rebuilt release 1.1's levels from RTL to GDS, applied the ECO's patch,
+resynthesized it, made the ECO on the rebuilt partition, and signed off all four configurations. The ECO's
+route took one round, as in eco1-changed-1, and its routed DEF and netlist are byte for byte those of the
+project's build. Every sign-off figure of the four configurations equals the project's run but for the
+bench's run time. From the log::
+
+   SIGNOFF PASS mf_partition: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS bosten_mf: 31 passed; not applicable: lock, frozen, antenna
+   ECO route: round 1, 244 nets of new cells, 379 beside them, 0 named by earlier rounds
+   ECO route: 623 nets routed in round 1, no violation
+   SIGNOFF PASS mf_partition_eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS bosten_mf_eco1: 31 passed; not applicable: lock, frozen, antenna
+   RESET XCHECK PASS
+   OWN CHECKS PASS
+   SLVT SHARE PASS: mf_partition has 22.62 % SLVT cells, at most 32 %
+   IR SUM PASS: at most 1.825 % on a rail, within 3.0 %
+   FLAT TIMING PASS: no negative slack; parasitics extracted at sign-off, clocks propagated, the top's
+   hand-off SDC
+   OWN CHECKS PASS
+   HANDOFF GDS PASS: bosten_mf holds 4 instances of mf_partition, each with the layout of
+   build/handoff/mf_partition/mf_partition.gds
+   Hand-off in build/handoff: 29 files, their sources in sources.txt
+
+The signoff part took 11,645 s and the hand-off 44 s. Of the 29 hand-off files, 21 are byte for byte those
+of handoff-3 in the project's build folder, the six SPEF files differ in their ``*DATE`` line alone, and
+the two GDS files differ in records that we did not look at. The lock check reads N/A in the clone, as
+before; ``signoff run --release`` ran in the project's checkout (partition-release-eco1-1,
+top-release-eco1-1).

@@ -86,3 +86,4 @@ top-release-eco1-1,sign-off,0.0353,,0.0018,0,0,2802.0,"signoff run signoff/boste
 flat-timing-7,flat timing,0.0353,,0.0018,,,,"release 1.2 on the route of the changed nets (make own-checks-eco1): FLAT TIMING PASS, func SS setup +35.3 ps, FF hold +3.1 ps; shift FF hold +1.8 ps; budget figures within 0.6 ps of release 1.1's; port report: every input within its limit, smallest margin 15.5 ps at FF"
 own-checks-eco1-2,own checks,0.0353,,0.0018,,,,"make own-checks-eco1 after partition-release-eco1-1 and top-release-eco1-1: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 22.62% partition and 6.00% top, clock report, IR sum 1.825%, flat timing (flat-timing-7)"
 handoff-3,hand-off,,,,,,,"release 1.2 hand-off (make handoff) from the route of the changed nets: 29 files, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"
+clean-signoff-5,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.2: make signoff and make handoff in a clean clone of a7d3840 with an empty HOME: release 1.1's levels and both ECO configurations SIGNOFF PASS, every figure equal to the project's runs, ECO routed in one round to the same DEF and netlist, reset check and own checks of both releases pass; 11645 s and 44 s, 29 hand-off files"
