@@ -252,3 +252,10 @@ top-release-eco1-1)::
 
 Both record checks passed, 18 of 18 items each, every figure equal to what ``runs/signoff.csv`` holds for
 the configuration, written by partition-signoff-eco1-5 and top-signoff-eco1-2.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of ``a7d3840`` (clean-signoff-5, ``runs/clean_signoff.rst``) rebuilt
+release 1.1's partition and made the ECO on it again: one round, 623 nets, and a routed DEF and netlist
+byte for byte those of eco1-changed-1. Both ECO configurations gave SIGNOFF PASS with the recorded figures.
