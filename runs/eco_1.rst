@@ -101,9 +101,10 @@ Twelve attempts were needed to route the changed nets alone. Attempts 1 to 9 wer
   earlier reading, that the router makes pin access only for the instances of the nets that it routes, was
   wrong: the log of attempt 2 shows pin access for all 41,685 instances. ``SE`` of that register is an M1
   bar from x = 72.949 to 73.988 um, its released wire lands on it at x = 72.960 and 72.981 um, and its
-  preferred access point is at x = 73.953 um. In the router's source, a pin that a wire in a window lands
-  on takes only the access points inside that window, and the third pass shifts the windows by five
-  gcells, so a window can hold the landing and none of the access points. Destroying that net's wires too
+  preferred access point is at x = 73.953 um. In the router's public source, which we did not compare with
+  the installed build, a pin that a wire in a window lands on takes only the access points inside that
+  window, and the third pass shifts the windows by five gcells, so a window can hold the landing and none
+  of the access points. Destroying that net's wires too
   (attempt 10) moves the stop to the next such pin, two in all.
 - Attempts 4 to 9 held the other nets as special wires. The router keeps its wires apart from special
   wires, but it does not hold them to the corner-to-corner rule of M2 and M3 (``LEF58_CORNERSPACING``,
