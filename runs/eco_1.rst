@@ -114,13 +114,15 @@ Twelve attempts were needed to route the changed nets alone. Attempts 1 to 9 wer
   released partition), which attempt 8 copied from the raw data.
 - The 221 violations of attempt 10 were mostly spacing between clock nets and the rails: 177 of 275 after
   its first pass, 124 on M2 and 53 on M1, all on clock nets with the tree's non-default rules (70 nets,
-  ``CTS_NDR_*``), whose wires have not changed since release 1.1. The router judged those held wires by
-  the rule's spacing and could not mend them. Sign-off's routing check holds nets with a non-default rule
-  to the LEF's spacing and passes them, and so does the deck. With the rules off while the router runs,
-  and back on before the database is written, those markers are gone (attempt 11). After the route we compared
-  every net's segments and vias between the released database and the ECO's: 484 nets differ (sign-off
-  counts 688 routed again), 21 of them clock nets, none with a non-default rule, so no wire lost the
-  rule's spacing.
+  ``CTS_NDR_*``), whose wires have not changed since release 1.1. Those wires are mostly the vias onto
+  cells' clock pins beside the rails, which release 1.1's route wrote without the rule (tapered) and which
+  the router, reading them back, judged by the rule's spacing and could not mend (section Spacing to the
+  clock tree's rule). Sign-off's routing check holds nets with a non-default rule to the LEF's spacing
+  and passes them, and so does the deck. With the rules off while the router runs, and back on before the
+  database is written, those markers are gone (attempt 11). After the route we compared every net's
+  segments and vias between the released database and the ECO's: 484 nets differ (sign-off counts 688
+  routed again), 21 of them clock nets, none with a non-default rule. The rerouted wires were not held to
+  the rule, though, and 67 of them now pass clock wires at the LEF's spacing (same section).
 - The 16 violations of attempt 11 sat at the new cells, where held nets that cross a cell block its pins.
   Routing those nets too (attempt 12) cleared them.
 
@@ -129,7 +131,7 @@ What ``make eco1-layout`` does now (``ECO1_ROUTE=changed``, ``eco/mf_partition_e
 - The nets of the new cells (244) and every net whose wires or vias cross a new cell (379) lose their
   wires and get guides from a full global route. Every other net keeps its wires and loses its guides.
 - The clock nets' non-default rules are taken off, the detailed router runs with 64 passes at most, and
-  the rules go back on.
+  the rules go back on the nets. The router writes the clock nets' wires without the rule all the same.
 - Where the router stops on DRT-1231, the script adds that pin's net and starts a new round from the
   placed database, six rounds at most. It fails on any violation or antenna left.
 
@@ -150,8 +152,9 @@ On eight threads the first round routed clean, with no stop::
 
 No antenna violation. The timing step found nothing to swap. The loop figures are the worst setup slack
 into F1 of each sub-bank, at SS with the extracted parasitics, as in ``runs/partition_loop.rst`` but on
-the routed database: sub-bank 3's loop, the partition's worst path in release 1.1, gained 16.4 ps, and
-every other sub-bank's kept or gained slack.
+the routed database. Sub-bank 3's loop, the partition's worst path in release 1.1, gained 16.4 ps, sub-bank
+1's gained 21.7 ps and sub-bank 0's kept its slack, but sub-bank 2's lost 17.3 ps (section Loop paths of
+sub-banks 2 and 3).
 
 .. table:: Read-modify-write loop slack, SS, ps
 
@@ -164,13 +167,84 @@ every other sub-bank's kept or gained slack.
    3         39.3         56.2                  55.7
    ========  ===========  ====================  ======================
 
-Sub-bank 2 lost 17.3 ps in both routes, so that comes from the new cells' load on its loop, not from the
-wiring of other nets.
+Sub-bank 2 lost 17.3 ps in both routes. In the route of the changed nets its worst path ends at a count bit
+of F1, behind one of the ECO's AO22 cells, which adds a gate to that path. We did not read the full route's
+path.
 
 The abstract is byte for byte release 1.1's, since no wire in the pin strip moved. The timing views moved
 by at most 0.07 ps on an arc (``frame_pos[10]``'s setup check at SS), ``clk``'s pin capacitance by
 0.03 fF, the registers' mean ``clk`` latency by 0.4 ps later at SS, and the cell's area from 4,712.1 to
 4,727.0 um2.
+
+Loop paths of sub-banks 2 and 3
+-------------------------------
+
+We read the worst setup path into F1 of sub-banks 2 and 3 in both releases (loop-paths-1 on release 1.1,
+loop-paths-2 on release 1.2, both on the databases of clean-signoff-5). Each run is an OpenROAD session of
+our own, not a project script. It reads the routed database, the flow's SDC and its extracted SPEF with the
+SS libraries and propagated clocks, as the ECO's timing step does, and gives the step's four loop figures
+to 0.1 ps. It then reports the worst path to the 128 D pins of each sub-bank's F1, and the paths to the two
+releases' worst endpoints.
+
+In both releases and both sub-banks the worst path starts at ``loop_from_macro``, the forward mux's select
+of the read row, whose QN reaches all 128 bits of the row through an inverter and buffers. It does not
+start at the register file's read data as at placement (``runs/partition_loop.rst``). The worst paths from
+the read data have 190.7 ps before and 177.5 ps after in sub-bank 2, 133.8 and 137.6 ps in sub-bank 3.
+
+.. table:: Worst loop endpoints, setup slack at SS, ps
+
+   ========  ======================  ===========================  ===========================
+   sub-bank  endpoint                release 1.1 (loop-paths-1)   release 1.2 (loop-paths-2)
+   ========  ======================  ===========================  ===========================
+   2         ``f1_row[117]``         96.7, worst                  97.7
+   2         ``f1_row[96]``          107.1                        79.4, worst
+   3         ``f1_row[50]``          39.3, worst                  55.8
+   3         ``f1_row[51]``          41.0                         55.7, worst
+   ========  ======================  ===========================  ===========================
+
+Sub-bank 2 lost its slack to a different path becoming worst. ``f1_row[96]`` is count bit 0 of way 3,
+which the ECO's ``eco1_way3_count0_gate`` (AO22x1, LVT) now drives. Its path keeps every gate of release
+1.1 up to the AO221 that drove the flop, and then passes the AO22. The other changes on it, from the
+reroutes of ``net1714`` and ``net1540``, almost cancel.
+
+.. table:: Sub-bank 2, ``loop_from_macro`` to ``f1_row[96]``, delay of each stage with the wire into it, ps
+
+   ==================================  ===========  ===========  ==========================================
+   stage                               release 1.1  release 1.2  change
+   ==================================  ===========  ===========  ==========================================
+   ``place1714`` (BUFx2)               94.8         99.3         ``net1714`` rerouted, 63.3 to 64.5 um
+   ``place1541`` (BUFx2)               78.2         81.4
+   ``_16518_`` (AO221x1)               52.9         45.2         ``net1540`` rerouted
+   ``eco1_way3_count0_gate`` (AO22x1)  -            30.1         new cell between the AO221 and the flop
+   arrival at D                        1032.2       1060.9
+   required                            1139.3       1140.3
+   slack                               107.1        79.4
+   ==================================  ===========  ===========  ==========================================
+
+Release 1.1's worst path in sub-bank 2, to ``f1_row[117]``, has no new cell and kept its slack (96.7 to
+97.7 ps). Each of the 12 F1 count bits of a sub-bank now has an AO22 ahead of it. In sub-bank 0 the worst
+path now ends at one of them too (``f1_row[66]``, 151.8 ps), in sub-banks 1 and 3 it does not.
+
+Sub-bank 3 gained from a reroute. ``net1710``, the output of ``place1711`` (BUFx10) with 84 loads, crosses a
+new cell and was routed again, 2.3 um shorter. The slew at ``_12278_/A2`` fell from 262.6 to 218.7 ps, and
+the wire and the AO21 after it from 173.1 to 152.4 ps. ``_03080_``, the QN net of ``loop_from_macro``, was
+rerouted too and loads the flop with 11.5 fF in place of 10.1 fF, which costs 6.6 ps. The path's
+remaining gates are those of release 1.1, within 1.5 ps.
+
+.. table:: Sub-bank 3, ``loop_from_macro`` to ``f1_row[50]``, delay of each stage with the wire into it, ps
+
+   ==================================  ===========  ===========  ==========================================
+   stage                               release 1.1  release 1.2  change
+   ==================================  ===========  ===========  ==========================================
+   ``loop_from_macro`` QN (SDFHx1)     93.4         100.0        ``_03080_`` rerouted, 10.1 to 11.5 fF
+   ``place1711`` (BUFx10)              54.5         55.7
+   ``_12278_`` (AO21x1)                173.1        152.4        ``net1710`` rerouted, 117.0 to 114.7 um
+   arrival at D                        1102.5       1088.1
+   required                            1141.8       1143.9       F1's clock 1.9 ps later
+   slack                               39.3         55.8
+   ==================================  ===========  ===========  ==========================================
+
+In release 1.2 ``f1_row[51]`` is worse by 0.1 ps, on the same path up to ``place1543``.
 
 The full route
 --------------
@@ -223,6 +297,126 @@ router now worked to as well.
 The worst slew at SS is the input buffer of a port (``input551/A``, limit 320 ps), unchanged, and no pin
 is over its limit at any corner. The full route's slew figures were not kept. The DRC deck ran on 36 of the
 90 windows, as at every partition sign-off.
+
+Spacing to the clock tree's rule
+--------------------------------
+
+The route of the changed nets ran the detailed router with the clock tree's non-default rules off. Those
+rules (``CTS_NDR_*``, 70 nets) keep the LEF's width and double its spacing: 36 nm on M1 to M3, 48 nm on
+M4 and M5, 64 nm on M6. Sign-off's routing check and the DRC deck hold those nets to the LEF's spacing, so
+neither would report a rerouted wire that the router put closer to a clock wire than the rule.
+``scripts/ndr_spacing.py`` (``make ndr-spacing``) measures it.
+
+- For every wire, via and patch of a signal net, it takes the gap to every wire of a net with a rule on
+  the same layer, corner to corner as the router does, against the larger rule spacing of the two nets.
+- With ``NDR_REFERENCE`` a pair counts only when one of its nets differs from the reference, in its
+  segments, vias or patches. Without it every signal wire counts.
+- Each place is marked tapered when its clock wire lies on a path written without the rule, which the
+  router does near a pin. With a reference, a clock net whose wires equal the reference's takes the
+  reference's marks.
+- The clock wires against the special nets are listed and counted, not judged.
+- The last line is ``NDR SPACING FAIL`` when a place is found or something could not be read.
+
+We ran it on the databases of clean-signoff-5, whose ECO route is byte for byte eco1-changed-1's.
+
+.. table:: Runs of ``make ndr-spacing``
+
+   =============  ===================================  =================  ======  ==========================
+   run            database                             reference          places  result
+   =============  ===================================  =================  ======  ==========================
+   ndr-spacing-1  release 1.2, routed                  release 1.1        71      NDR SPACING FAIL
+   ndr-spacing-2  release 1.1                          -                  18      NDR SPACING FAIL
+   ndr-spacing-3  release 1.2, routed                  -                  87      NDR SPACING FAIL
+   ndr-spacing-4  release 1.2, placed before routing   -                  18      NDR SPACING FAIL
+   ndr-spacing-5  release 1.1                          release 1.1        0       NDR SPACING PASS
+   =============  ===================================  =================  ======  ==========================
+
+.. table:: Places below the rule's spacing by layer, tapered ones in brackets
+
+   =====  ========  ========  ==============================  ================================
+   layer  rule, nm  LEF, nm   release 1.1 (ndr-spacing-2)     release 1.2's changed nets
+                                                              (ndr-spacing-1)
+   =====  ========  ========  ==============================  ================================
+   M1     36        18        0                               0
+   M2     36        18        17 (17)                         6 (4)
+   M3     36        18        1 (1)                           30 (0)
+   M4     48        24        0                               18 (0)
+   M5     48        24        0                               17 (0)
+   M6     64        32        0                               0
+   all                        18 (18)                         71 (4)
+   =====  ========  ========  ==============================  ================================
+
+Release 1.1's router held the rule wherever it wrote it. Its 18 places all lie at tapered clock wires, 17
+of them on M2 at 18 nm and one on M3 at 34 nm (``runs/ndr_spacing_2.txt``). Every one of the 71 places of
+ndr-spacing-1 is new. They lie on 54 nets, among them 3 nets of the new cells and 2 clock nets without a
+rule, beside 19 clock nets of the sub-banks' trees (49 places on ``second_clk``'s, 14 on ``forward_clk``'s).
+67 lie beside clock wires that release 1.1 wrote with the rule, every one at exactly the LEF's spacing. The
+release 1.2 database alone gives 87, these 71 and 16 of release 1.1's 18, whose other two were on a net
+that the ECO rerouted. The first 20 of ndr-spacing-1 (all 71 in ``runs/ndr_spacing_1.txt``)::
+
+   PLACE M2 _06779_ g_subbank\[1\].u_subbank.second_clk 30.038 65.115 35 36 18 yes
+   PLACE M2 clknet_4_9_0_g_subbank\[3\].u_subbank.second_clk clknet_0_g_subbank\[3\].u_subbank.second_clk 71.541 68.643 18 36 18 no
+   PLACE M2 g_subbank\[2\].u_subbank.g_macro\[1\].u_sram.read_data\[2\] clknet_0_g_subbank\[2\].u_subbank.second_clk 53.172 60.687 18 36 18 yes
+   PLACE M2 net1541 g_subbank\[3\].u_subbank.second_clk 73.809 61.965 18 36 18 no
+   PLACE M2 net1752 clknet_0_g_subbank\[1\].u_subbank.second_clk 29.502 59.535 18 36 18 yes
+   PLACE M2 net1816 clknet_0_g_subbank\[2\].u_subbank.second_clk 53.825 72.405 35 36 18 yes
+   PLACE M3 _00979_ clknet_0_g_subbank\[3\].u_subbank.forward_clk 73.899 51.894 18 36 18 no
+   PLACE M3 _00979_ g_subbank\[3\].u_subbank.forward_clk 73.899 51.998 18 36 18 no
+   PLACE M3 _01021_ clknet_0_g_subbank\[3\].u_subbank.second_clk 74.007 62.067 18 36 18 no
+   PLACE M3 _02403_ clknet_0_g_subbank\[0\].u_subbank.second_clk 4.635 56.692 18 36 18 no
+   PLACE M3 _02732_ clknet_0_g_subbank\[0\].u_subbank.loop_clk 7.335 27.081 18 36 18 no
+   PLACE M3 _02820_ g_subbank\[3\].u_subbank.select_clk 68.895 21.921 18 36 18 no
+   PLACE M3 _03079_ clknet_0_g_subbank\[3\].u_subbank.second_clk 74.511 78.066 18 36 18 no
+   PLACE M3 _03836_ clknet_0_g_subbank\[2\].u_subbank.second_clk 47.727 71.397 18 36 18 no
+   PLACE M3 _03939_ clknet_0_g_subbank\[2\].u_subbank.second_clk 47.799 58.275 18 36 18 no
+   PLACE M3 _04813_ clknet_0_g_subbank\[2\].u_subbank.second_clk 53.883 72.399 18 36 18 no
+   PLACE M3 _05971_ clknet_0_g_subbank\[1\].u_subbank.forward_clk 29.079 65.193 18 36 18 no
+   PLACE M3 _09990_ clknet_0_g_subbank\[3\].u_subbank.select_clk 72.999 31.050 18 36 18 no
+   PLACE M3 _10109_ clknet_0_g_subbank\[0\].u_subbank.second_clk 4.275 68.820 18 36 18 no
+   PLACE M3 _10597_ clknet_0_g_subbank\[3\].u_subbank.second_clk 70.839 76.527 18 36 18 no
+
+The route also wrote the 70 clock nets' wires without their rule. Release 1.1 (ndr-spacing-2) and the
+placed database before the route (ndr-spacing-4) have 1,939 of the clock nets' 3,418 shapes on paths with
+the rule, release 1.2 (ndr-spacing-3) none::
+
+   nets with a rule 70 (32 rules), 3418 shapes, 1939 of them on paths written with the rule, the rest tapered
+   nets with a rule and no path written with it: 0
+   nets with a rule 70 (32 rules), 3418 shapes, 0 of them on paths written with the rule, the rest tapered
+   nets with a rule and no path written with it: 70
+
+The nets keep ``NONDEFAULTRULE`` in the DEF, but every path of them is written ``TAPER`` (1,024 of 1,024
+against 456 of 1,024 in release 1.1). Our router takes a net's rule from the database and, in its public
+source, no taper, so it would hold every clock wire to the rule again. A tool that honours ``TAPER`` in the
+DEF would hold none.
+
+Against the special nets all four databases give the same 248 places, 124 on M1 at 25 nm and 124 on M2 at
+27 nm, all tapered, between the LEF's 18 nm and the rule's 36 nm. Nearly all are the VIA12 where a clock
+wire lands on a cell's pin beside the VSS or VDD rail (every one on M1, 114 of the 124 on M2). The M2 count
+equals attempt 10's 124 markers on M2. On M1 the router marked 53 of our 124. Release 1.1's route tapered
+these vias as it wrote them. Reading the database back, the router holds a net's wires to its rule and sets
+no taper (in its public source, which we did not compare with the installed build), which is how attempt
+10 came to mark wires that release 1.1 had accepted.
+
+What it means:
+
+- Sign-off passes all 71 places, as the LEF allows them, and the extracted parasitics carry their
+  coupling, so the timing and slew figures of release 1.2 stand. What is lost is the rule's margin on the
+  sub-banks' clock trees at the 67 places beside wires that had it. No crosstalk analysis is run, so the
+  effect beyond the added capacitance is not checked.
+- The clock nets' wires in release 1.2 equal those of the placed database, which still carries the rule
+  on its paths. A route with the rules off has to be followed by ``make ndr-spacing`` against its
+  reference. We changed no layout here.
+
+``make ndr-spacing-fails`` moves one signal wire next to a clock wire in a copy of release 1.1's
+partition (``tests/cases/ndr_spacing_damage.py``) and checks the result against the original. It failed
+as it must, with that place listed::
+
+   PLACE M4 _00000_ clk 40.260 8.244 24 48 24 no
+   NDR SPACING FAIL
+
+Not checked: the clock wires against other nets' pins and the cells' obstructions, which the router also
+holds to the rule, and the cut layers. The databases are the flow's 6_final.odb, not sign-off's export of
+them.
 
 The top on the patched partition
 --------------------------------

@@ -87,3 +87,10 @@ flat-timing-7,flat timing,0.0353,,0.0018,,,,"release 1.2 on the route of the cha
 own-checks-eco1-2,own checks,0.0353,,0.0018,,,,"make own-checks-eco1 after partition-release-eco1-1 and top-release-eco1-1: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 22.62% partition and 6.00% top, clock report, IR sum 1.825%, flat timing (flat-timing-7)"
 handoff-3,hand-off,,,,,,,"release 1.2 hand-off (make handoff) from the route of the changed nets: 29 files, HANDOFF GDS PASS; make handoff-sdc-check: HANDOFF SDC PASS, 16 comparisons within 0.1 ps"
 clean-signoff-5,sign-off,0.0353,,0.0018,0,0,2802.0,"release 1.2: make signoff and make handoff in a clean clone of a7d3840 with an empty HOME: release 1.1's levels and both ECO configurations SIGNOFF PASS, every figure equal to the project's runs, ECO routed in one round to the same DEF and netlist, reset check and own checks of both releases pass; 11645 s and 44 s, 29 hand-off files"
+ndr-spacing-1,review,,,,,,,"make ndr-spacing on release 1.2's routed partition against release 1.1's: 71 places where a rerouted wire passes an NDR net's wire below the rule's spacing (M2 6, M3 30, M4 18, M5 17), all at the LEF's spacing and all new; NDR SPACING FAIL (runs/ndr_spacing_1.txt)"
+ndr-spacing-2,review,,,,,,,"make ndr-spacing on release 1.1's routed partition alone: 18 places, all on clock wires written without the rule near pins (17 on M2 at 18 nm, 1 on M3 at 34 nm); NDR SPACING FAIL (runs/ndr_spacing_2.txt)"
+ndr-spacing-3,review,,,,,,,"make ndr-spacing on release 1.2's routed partition alone: 87 places"
+ndr-spacing-4,review,,,,,,,"make ndr-spacing on release 1.2's patched placement before its route: 18 places, release 1.1's"
+ndr-spacing-5,review,,,,,,,"make ndr-spacing on release 1.1 against itself: no place, NDR SPACING PASS"
+loop-paths-1,review,,,,,,,"worst loop path of each sub-bank on release 1.1's routed partition, SS, extracted: 151.5, 79.2, 96.7, 39.3 ps; sub-bank 2 ends at f1_row[117], sub-bank 3 at f1_row[50]"
+loop-paths-2,review,,,,,,,"the same on release 1.2: 151.8, 100.9, 79.4, 55.7 ps; sub-bank 2's worst now ends at f1_row[96] behind the ECO's AO22 (+30.1 ps), sub-bank 3's rerouted buffer net gained 20.7 ps"
