@@ -102,8 +102,10 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 	cp $< $@
 
-# GLOBAL PLACEMENT AND SCAN STITCH
-$(eval $(call stage_hash,globalplace,$(STAMPS)/floorplan.done $(FLOW_FILES) $(SDC_FILES),$(DONT_USE) $(OVERRIDES),$(STAMPS)/floorplan.done))
+# GLOBAL PLACEMENT, SCAN STITCH AND SPARE CELLS
+SPARE_FILES = flow/lib/spares.tcl $(wildcard flow/$(BLOCK)/spares.csv)
+
+$(eval $(call stage_hash,globalplace,$(STAMPS)/floorplan.done $(FLOW_FILES) $(SPARE_FILES) $(SDC_FILES),$(DONT_USE) $(OVERRIDES),$(STAMPS)/floorplan.done))
 $(STAMPS)/globalplace.done: $(STAMPS)/globalplace.hash
 	$(FLOW) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $< $@
@@ -212,6 +214,15 @@ picture: $(REPORTS)/3_place.png
 $(REPORTS)/3_place.png: $(STAMPS)/place.done scripts/layout_picture.py flow/lib/layout_boxes.tcl
 	ODB=$(RESULTS)/3_place.odb BOXES=$(WORK)/3_place.boxes $(OPENROAD) -no_splash -exit flow/lib/layout_boxes.tcl
 	BOXES=$(WORK)/3_place.boxes PNG=$@ klayout -zz -r scripts/layout_picture.py
+
+# SPARE PICTURE
+# The signed-off database with its spare cells and their tie cells in magenta
+.PHONY: spare-picture
+spare-picture: $(REPORTS)/spares.png
+
+$(REPORTS)/spares.png: $(STAMPS)/eco.done scripts/layout_picture.py flow/lib/layout_boxes.tcl
+	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(WORK)/spares.boxes $(OPENROAD) -no_splash -exit flow/lib/layout_boxes.tcl
+	BOXES=$(WORK)/spares.boxes PNG=$@ klayout -zz -r scripts/layout_picture.py
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-fails ci-flow

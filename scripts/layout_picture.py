@@ -13,6 +13,7 @@ STYLE = {
     "flop": (0x4080ff, 1),
     "macro": (0xd04040, 1),
     "pin": (0xffffff, 1),
+    "spare": (0xff40ff, 1),
 }
 
 layout = pya.Layout()

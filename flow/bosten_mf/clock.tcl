@@ -171,6 +171,14 @@ foreach clock $clocks {
 }
 utl::info FLW 984 "$::clock_delay_buffers buffers to align the clocks with the partitions."
 
+# SPARE FLOPS
+# The spare flops hang on the tree now and become dont_touch, like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built. The SDC is read again with the tree built, so that at_mean_arrival names its reference register, and

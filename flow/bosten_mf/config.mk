@@ -60,6 +60,10 @@ export ASYNC_INPUTS          = rst_n ring_rst_n
 export POST_FLOORPLAN_TCL    = $(FLOW_LIB)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 
+# SPARE CELLS
+# Islands of spare cells, made after global placement by flow/lib/spares.tcl from this plan
+export SPARE_PLAN = $(BLOCK_DIR)/spares.csv
+
 # PLACEMENT
 export PLACE_DENSITY     = 0.60
 

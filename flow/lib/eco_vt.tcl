@@ -14,7 +14,7 @@ puts "ECO before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [
 
 # VT SWAPS
 # Each cell on a path under the margin takes the SLVT flavour of its own master, so that no wire changes.
-# The clock tree is not on the data path and keeps its cells.
+# The clock tree is not on the data path and keeps its cells, and a dont_touch cell (a spare) keeps its own.
 set margin $::env(ECO_SETUP_MARGIN)
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -28,6 +28,7 @@ for {set round 1} {$round <= 8} {incr round} {
       if {$cell eq ""} continue
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} continue
       if {![regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} continue
       set faster_master [[ord::get_db] findMaster $faster]
       if {$faster_master eq "NULL"} continue
@@ -64,6 +65,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach cell [lsort -unique $drivers] {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} continue
     if {![regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} continue
     set faster_master [[ord::get_db] findMaster $faster]
     if {$faster_master eq "NULL"} continue

@@ -17,7 +17,9 @@ foreach obstruction [$block getObstructions] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     set kind tap

@@ -55,6 +55,14 @@ dict for {name pins} $macros {
   incr index
 }
 
+# SPARE FLOPS
+# The spare flops hang on the tree now and become dont_touch, like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built. The flow's own repair after the tree is skipped (SKIP_CTS_REPAIR_TIMING), the SDC is read again with

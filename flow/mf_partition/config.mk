@@ -38,6 +38,10 @@ export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
 
+# The outline that releases 1.1 and 1.2 signed off, which the top and the die-area goals were made against
+export PARTITION_DIE_AREA  = 0 0 89.748 96.000
+export PARTITION_CORE_AREA = 1.080 1.080 88.668 94.770
+
 # Supply straps on M6 alternate VDD and VSS at this pitch, VDD first, from this height above the die's south edge.
 export SUPPLY_STRAP_PITCH = 5.4
 export SUPPLY_STRAP_START = 2.7
@@ -48,7 +52,11 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synchronizers.tcl
 export SCAN_CHAIN_CLOCKS     = clk clk clk ring_clk
 export ASYNC_INPUTS          = rst_n ring_rst_n
 export POST_FLOORPLAN_TCL    = $(FLOW_LIB)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+
+# SPARE CELLS
+# Islands of spare cells, made after global placement by flow/lib/spares.tcl from this plan
+export SPARE_PLAN = $(BLOCK_DIR)/spares.csv
 
 # PLACEMENT
 export PLACE_DENSITY     = 0.65

@@ -39,10 +39,20 @@ foreach pitches [list [expr {floor($side / $::env(TOP_STRAP_PITCH))}] [expr {cei
 }
 lassign $best skew die_width die_height core_width core_height
 
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_bottom \
+set die [format "0 0 %.3f %.3f" $die_width $die_height]
+set core [format "%.3f %.3f %.3f %.3f" $margin_x $margin_bottom \
   [expr {$margin_x + $core_width}] [expr {$margin_bottom + $core_height}]]
 unset ::env(CORE_UTILIZATION)
-
 utl::info FLW 901 [format "Outline from %.1f um2 of cells and %.1f um2 of macros at %s%%: die %s, core %s" \
-  $cell_area $macro_area $utilization $::env(DIE_AREA) $::env(CORE_AREA)]
+  $cell_area $macro_area $utilization $die $core]
+
+# RELEASED OUTLINE
+# Once the top is built around the partition, its outline stays as released (PARTITION_DIE_AREA and
+# PARTITION_CORE_AREA), whatever the sizing rule above gives for a changed netlist.
+if {[info exists ::env(PARTITION_DIE_AREA)]} {
+  set die $::env(PARTITION_DIE_AREA)
+  set core $::env(PARTITION_CORE_AREA)
+  utl::info FLW 902 "Released outline kept: die $die, core $core"
+}
+set ::env(DIE_AREA) $die
+set ::env(CORE_AREA) $core
