@@ -31,7 +31,7 @@ FF_LIBS := $(call corner_libs,FF)
   ir-sum ir-sum-fails flat-timing flat-timing-fails
 
 # Every check runs, and the target fails if any did.
-OWN_CHECKS := scan-shift slvt-share clock-report ir-sum flat-timing
+OWN_CHECKS := scan-shift slvt-share clock-report ir-sum flat-timing spare-report
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -275,12 +275,19 @@ proc next_loads {net} {
   return $found
 }
 
+# Spare flops (spare_*) stay out of the chains by design, so they are counted apart. A chain or scan_en that
+# reaches one still fails below, since it is no scan flop here.
 set synchronizer_flops [scan_synchronizer_flops $block $::env(SYNCHRONIZERS)]
 set scan_flops {}
 set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![scan_is_flop $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set scanned [regexp {^SDF} [$master getName]]
   if {$scanned} {
     dict set scan_flops [$inst getName] 0
@@ -290,7 +297,8 @@ foreach inst [$block getInsts] {
   }
 }
 check scan:flops [expr {![llength $unscanned]}] [expr {[llength $unscanned] ? \
-  "wrongly scanned or unscanned: [lrange $unscanned 0 4]" : "[dict size $scan_flops] scanned, [llength $synchronizer_flops] synchronizer flops kept"}]
+  "wrongly scanned or unscanned: [lrange $unscanned 0 4]" : \
+  "[dict size $scan_flops] scanned, [llength $synchronizer_flops] synchronizer flops kept, $spare_flops spare flops not counted"}]
 
 set first_stages [scan_first_stages $block [setting ASYNC_INPUTS]]
 set problems {}

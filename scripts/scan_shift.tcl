@@ -154,9 +154,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # FLOPS OUTSIDE THE CHAINS
+# Spare flops (spare_*) are in no chain by design, so they are counted apart. One that a chain passes through
+# fails.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[info exists owner([$inst getName])]} {
+      fail "the spare flop [$inst getName] is in chain $owner([$inst getName])"
+    }
+  } else {
     incr scan_flops
   }
 }
@@ -268,4 +277,4 @@ puts $channel "  [join $connections ",\n  "]"
 puts $channel ");"
 close $channel
 
-puts "Scan flops: $scan_flops, all in $chains chains"
+puts "Scan flops: $scan_flops, all in $chains chains; $spare_flops spare flops outside them"

@@ -28,10 +28,12 @@ set block [ord::get_db_block]
 set limit $::env(LIMIT_PCT)
 
 # COUNT
-# Taps, fillers and decaps are physical only and stay out of the count, and so do macros.
+# Taps, fillers and decaps are physical only and stay out of the count, and so do macros. Spare cells and
+# their tie cells are cells of the level and count.
 set counts [dict create SL 0 L 0 R 0]
 set physical 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -41,6 +43,9 @@ foreach inst [$block getInsts] {
     incr physical
   } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
     dict incr counts $flavor
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
   } else {
     fail "$name ([$inst getName]) is neither a standard cell of the kit nor a macro"
   }
@@ -56,7 +61,7 @@ set level [$block getName]
 foreach flavor {SL L R} {
   puts [format "%-3s %7d cells  %5.1f %%" $flavor [dict get $counts $flavor] [expr {100.0 * [dict get $counts $flavor] / $cells}]]
 }
-puts "$cells standard cells; $physical taps, fillers and decaps and $macros macros left out"
+puts "$cells standard cells, $spares of them spare and tie cells; $physical taps, fillers and decaps and $macros macros left out"
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
 puts [format "FIGURE slvt_share_%s_pct %.2f" $level $share]
 if {$share > $limit} {
