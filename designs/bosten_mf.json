@@ -44,6 +44,7 @@
       "+test=collisions",
       "+test=frames",
       "+test=feedback",
+      "+test=counts",
       "+test=ecc",
       "+test=ring",
       "+test=resets",

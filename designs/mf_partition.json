@@ -66,6 +66,7 @@
       "+test=collisions",
       "+test=frames",
       "+test=feedback",
+      "+test=counts",
       "+test=ecc",
       "+test=ring",
       "+test=resets",

@@ -13,10 +13,20 @@ no partition layout, so the bench and model results of release 1.0 stand for it 
   project's checkout: both models hold, and both planted faults are found.
 - Layout figures are from top-signoff-11 and partition-signoff-3, which clean-signoff-4 rebuilt.
 
-Release 1.2 changes the feedback update (row E1), as an ECO on release 1.1's routed partition. Row E1 is
-judged on the patched copy of the sources, which ``eco/mf_partition_eco1.patch`` makes, in the sign-off
-run partition-signoff-eco1-5 (bench and the two planted mutants), ``make eco1-mutants`` and ``make
-model-eco1``.
+Release 1.2 changed the feedback update (row E1) as an ECO on release 1.1's routed partition, and judged
+it on a patched copy of the sources in partition-signoff-eco1-5. Release 1.3 carries that change in the
+sources themselves (``rtl/``, ``model/``, ``tb/``, ``murphi/``). It is the one RTL change after the freeze,
+and row E1, the review of release 1.2's change, is its reason. On the sources of release 1.3 row E1 is
+judged by these runs:
+
+- sources-bench-1 and sources-partition-1, the sign-off's bench check of both levels on the RTL with the
+  run ``counts`` among its 12 runs, all passing, and the partition's two planted mutants of the kept count
+  caught.
+- sources-mutants-1 (``make feedback-mutants``), the seven mutants of the kept count, each caught by the
+  runs ``counts`` and ``feedback``.
+- sources-model-1 (``make model``), the Murphi slot model with the rule.
+
+The bench has not been run on netlists of these sources (``gatesim``).
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +173,10 @@ model-eco1``.
      - serious
      - The compare reads ``row``, the forward mux's output, the same row that the liveness and the
        shift-insert of the slot read, so it sees slot n's effect. An update two slots behind reads F2 in
-       the same way. The kept count sits at F1's input, after the loop's result, and the ECO builds it
-       from the D inputs of the row copy (``copy_count``), which carry that same row.
+       the same way. The kept count sits at F1's input, after the loop's result. Release 1.2's ECO built
+       it from the D inputs of the row copy (``copy_count``), which carry that same row.
      - bench run ``counts`` (cases e, an update one and two slots after a lookup of the same row, and f,
        an update to a way that the next lookup evicts); the mutant that compares against the read data
-       (``tests/faults/eco1/macro_row.patch``) fails it; the Murphi slot model with the rule
-     - passes on the patched RTL; ``counts`` fails on release 1.1's RTL
+       (``tests/faults/feedback/macro_row.patch``) fails it; the Murphi slot model with the rule
+     - passes on the sources of release 1.3 (sources-bench-1, sources-partition-1, sources-mutants-1,
+       sources-model-1); ``counts`` fails on release 1.1's RTL

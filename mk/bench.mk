@@ -4,7 +4,7 @@ BENCH_PERIOD_NS := 1
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/bench
 BENCH_DESIGN := $(sort $(wildcard rtl/*.sv)) tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := model/bosten_mf_model_pkg.sv tb/bosten_mf_tb.sv
-BENCH_RUNS := workload backpressure collisions frames feedback ecc ring resets crossings mixed:2 mixed:3
+BENCH_RUNS := workload backpressure collisions frames feedback counts ecc ring resets crossings mixed:2 mixed:3
 
 # Each run prints its verdict last; FIGURE lines and the simulator's own report lines come after it.
 define bench_run
@@ -38,3 +38,11 @@ bench: $(BENCH_PROGRAM)
 
 bench-one: $(BENCH_PROGRAM)
 	@set -- $(TEST); $(bench_run)
+
+# FEEDBACK MUTANTS
+# Each mutant of the kept count in tests/faults/feedback must fail the run counts or feedback.
+FEEDBACK_MUTANTS_BUILD := build/feedback_mutants
+
+.PHONY: feedback-mutants
+feedback-mutants:
+	scripts/feedback_mutants.sh $(FEEDBACK_MUTANTS_BUILD) $(sort $(wildcard tests/faults/feedback/*.patch))

@@ -1,21 +1,14 @@
 # HAND-OFF
-# The signed-off views of both levels of release 1.2 for the integrator, in build/handoff: the patched
-# partition and release 1.1's top, whose GDS is merged again with the patched partition. Every input is a
+# The signed-off views of both levels of release 1.3 for the integrator, in build/handoff. Every input is a
 # variable, so that the hand-off can be taken from another run's folders.
 HANDOFF        ?= build/handoff
 HANDOFF_CHECKS ?= $(HANDOFF)/checks
 
-HANDOFF_PARTITION_SIGNOFF ?= build/signoff/mf_partition_eco1
-HANDOFF_PARTITION_RESULTS ?= $(ECO1_RESULTS)
-HANDOFF_PARTITION_VIEWS   ?= $(ECO1_VIEWS)
-HANDOFF_TOP_SIGNOFF       ?= build/signoff/bosten_mf_eco1
-HANDOFF_TOP_RESULTS       ?= $(ECO1_TOP_RESULTS)
-
-# Release 1.1's hand-off, whose top SDC its flat timing reads
-RELEASE_1_1_HANDOFF = HANDOFF=build/handoff_1.1 HANDOFF_PARTITION_SIGNOFF=build/signoff/mf_partition \
-  HANDOFF_PARTITION_RESULTS=build/flow/mf_partition/results/asap7/mf_partition/eco \
-  HANDOFF_PARTITION_VIEWS=build/flow/mf_partition/views HANDOFF_TOP_SIGNOFF=build/signoff/bosten_mf \
-  HANDOFF_TOP_RESULTS=build/flow/bosten_mf/results/asap7/bosten_mf/eco
+HANDOFF_PARTITION_SIGNOFF ?= build/signoff/mf_partition
+HANDOFF_PARTITION_RESULTS ?= build/flow/mf_partition/results/asap7/mf_partition/eco
+HANDOFF_PARTITION_VIEWS   ?= build/flow/mf_partition/views
+HANDOFF_TOP_SIGNOFF       ?= build/signoff/bosten_mf
+HANDOFF_TOP_RESULTS       ?= build/flow/bosten_mf/results/asap7/bosten_mf/eco
 
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD ?= $(OPENROAD) -threads 1 -no_splash -exit

@@ -1,7 +1,6 @@
 # FULL SIGN-OFF
-# Every level of release 1.1 from its RTL to GDS, then release 1.2's ECO on the routed partition, the signoff
-# command on all four configurations, partition first, and the project's own checks of both releases. It takes
-# hours and runs outside CI.
+# Both levels of release 1.3 from their RTL to GDS, the signoff command on each, partition first, then the
+# four-state reset check and the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_CORES    ?= 8
 MACRO_POWER_VIEW := build/views/fakeregfile_128x64.lib
 
@@ -9,10 +8,9 @@ MACRO_POWER_VIEW := build/views/fakeregfile_128x64.lib
 SIGNOFF_FLOW_CORES ?= 8
 
 .PHONY: signoff signoff-partition signoff-top macro-power-view
-signoff: signoff-top signoff-eco1
+signoff: signoff-top
 	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory own-checks $(RELEASE_1_1_HANDOFF)
-	$(MAKE) --no-print-directory own-checks-eco1
+	$(MAKE) --no-print-directory own-checks
 
 signoff-partition: $(MACRO_POWER_VIEW)
 	$(MAKE) --no-print-directory final eco abstract BLOCK=mf_partition NUM_CORES=$(SIGNOFF_FLOW_CORES)

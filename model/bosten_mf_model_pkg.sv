@@ -152,6 +152,7 @@ package bosten_mf_model_pkg;
     longint    same_row_next_slot;
     longint    same_row_second_slot;
     longint    feedback_applied;
+    longint    feedback_kept;
     longint    feedback_total_unmatched;
     longint    feedback_total_dropped;
     longint    feedback_after_lookup;
@@ -399,7 +400,11 @@ package bosten_mf_model_pkg;
       touch(bucket, n);
       for (int w = 0; w < WAYS; w++) begin
         if (live(ways[bucket][w], present, LIVE_LIMIT) && ways[bucket][w].position == target) begin
-          ways[bucket][w].count = word[29:27];
+          if (word[29:27] > ways[bucket][w].count) begin
+            ways[bucket][w].count = word[29:27];
+          end else begin
+            feedback_kept++;
+          end
           feedback_applied++;
           return;
         end

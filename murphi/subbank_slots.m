@@ -54,8 +54,9 @@ begin
       new[1] := old[0];
     end;
   case FEEDBACK:
+    -- The larger data bit is kept, so only a 1 over a 0 changes the way.
     new := old;
-    if old[s.way] != 0 then
+    if old[s.way] != 0 & 2 + s.data > old[s.way] then
       new[s.way] := 2 + s.data;
     end;
   case SCRUB:
@@ -293,3 +294,6 @@ cover "forward from F2"
 
 cover "F1 wins over F2"
   loop.valid & loop.op != ZERO & loop.take_f1 & f2.valid & f2.row = loop.row;
+
+cover "feedback keeps the larger bit of a forwarded row"
+  loop.valid & loop.op = FEEDBACK & loop.data = 0 & reference[loop.row][loop.way] = 3 & (loop.take_f1 | loop.take_f2);

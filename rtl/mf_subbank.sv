@@ -422,6 +422,17 @@ module mf_subbank #(
     end
   end
 
+  // KEPT COUNT
+  // An update keeps the larger count. Where a feedback slot's row holds a larger count than the word, the
+  // count bits of every way take the row's count in place of the loop's result, which for the matching way
+  // is the word's count and for the others is the row's count already.
+  logic [WAYS-1:0][31:0] next_kept;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_keep_count
+    assign next_kept[w][31:3] = next_f1[w][31:3];
+    assign next_kept[w][2:0] = loop_feedback && row_count[w] > loop_way[2:0] ? row_count[w] : next_f1[w][2:0];
+  end
+
   // FORWARD REGISTERS AND ROW COPY (EDGE N+7)
   logic                  f1_lookup;
   logic                  f1_feedback;
@@ -454,7 +465,7 @@ module mf_subbank #(
   );
 
   always_ff @(posedge forward_clk) begin
-    f1_row <= next_f1;
+    f1_row <= next_kept;
     f1_address <= loop_row;
     copy_live <= live;
     copy_position <= row_position;

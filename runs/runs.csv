@@ -94,3 +94,9 @@ ndr-spacing-4,review,,,,,,,"make ndr-spacing on release 1.2's patched placement 
 ndr-spacing-5,review,,,,,,,"make ndr-spacing on release 1.1 against itself: no place, NDR SPACING PASS"
 loop-paths-1,review,,,,,,,"worst loop path of each sub-bank on release 1.1's routed partition, SS, extracted: 151.5, 79.2, 96.7, 39.3 ps; sub-bank 2 ends at f1_row[117], sub-bank 3 at f1_row[50]"
 loop-paths-2,review,,,,,,,"the same on release 1.2: 151.8, 100.9, 79.4, 55.7 ps; sub-bank 2's worst now ends at f1_row[96] behind the ECO's AO22 (+30.1 ps), sub-bank 3's rerouted buffer net gained 20.7 ps"
+sources-bench-1,sign-off,,,,,,,"release 1.3 sources (release 1.2's change merged): signoff run signoff/bosten_mf.toml --only lock,design,bench,mutants,coverage: all five pass; bench 12 of 12 runs, coverage 609/609 lines and 203/203 branches, mutants 29 of 30 and 17 of 20"
+sources-partition-1,sign-off,,,,,,,"signoff run signoff/mf_partition.toml --only lock,design,bench,faults: all four pass, both planted faults of the kept count caught"
+sources-partition-mutants-1,sign-off,,,,,,,"signoff run signoff/mf_partition.toml --only mutants: 29 of 30 (1 set aside), 17 of 20, the same draws and verdicts as partition-release-eco1-1"
+sources-make-bench-1,bench,,,,,,,"make bench: 12 of 12 runs pass; 4.000 bytes per cycle, latency 14, spread 0"
+sources-mutants-1,bench,,,,,,,"make feedback-mutants: release 1.2's seven mutants of the changed compare on the merged sources, all caught by the runs counts and feedback"
+sources-model-1,model,,,,,,,"make model: all five Murphi runs as expected, state counts unchanged"

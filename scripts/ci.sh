@@ -39,11 +39,7 @@ fi
 
 # SIGN-OFF OF THE SOURCES
 step signoff_top signoff run signoff/bosten_mf.toml --only lock,design,bench,mutants,coverage --out "$out/signoff/bosten_mf" -j 6
-step signoff_partition signoff run signoff/mf_partition.toml --only lock,design --out "$out/signoff/mf_partition" -j 1
-
-# The ECO of release 1.2 on its patched copy of the sources
-step signoff_eco1 sh -c 'make eco1-source &&
-  signoff run signoff/mf_partition_eco1.toml --only lock,design,bench --out build/ci/signoff/mf_partition_eco1 -j 3'
+step signoff_partition signoff run signoff/mf_partition.toml --only lock,design,bench,faults --out "$out/signoff/mf_partition" -j 3
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN ITS CONSTRAINTS AND TAPS
 # The top synthesizes against the committed partition views, so the partition is not routed here.
@@ -56,7 +52,7 @@ step flow sh -c 'make ci-flow BLOCK=mf_partition &&
 # FOUR-STATE RESET CHECK
 step reset_xcheck make reset-xcheck
 
-for name in signoff_top signoff_partition signoff_eco1 reset_xcheck flow; do
+for name in signoff_top signoff_partition reset_xcheck flow; do
   finish "$name"
 done
 

@@ -181,6 +181,17 @@ what = "unread_input"
 names = ["fb_data[31]", "fb_data[30]", "fb_data[10]", "fb_data[9]"]
 reason = "bits 31 and 30 of a feedback word are reserved, and bits 10 and 9 name the partition, which the top has already decoded"
 
+# PLANTED FAULTS
+# Two mutants of the kept count: the rule before release 1.2, and a compare taken from the register file's
+# read data ahead of the forward mux.
+[[fault]]
+patch = "tests/faults/feedback/no_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/feedback/macro_row.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mf_partition.lef"

@@ -1,17 +1,17 @@
 #!/bin/bash
 set -u
 
-if [ $# -lt 3 ]; then
-  echo "usage: $0 SOURCE_DIR BUILD_DIR MUTANT.patch..." >&2
+if [ $# -lt 2 ]; then
+  echo "usage: $0 BUILD_DIR MUTANT.patch..." >&2
   exit 2
 fi
-source=$(cd "$1" && pwd)
-build=$(mkdir -p "$2" && cd "$2" && pwd)
-shift 2
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$(mkdir -p "$1" && cd "$1" && pwd)
+shift
 runs="counts feedback"
 
-# Builds the bench from a copy of the design with one patch applied, runs it and sets verdicts. A step that
-# cannot run returns 1, and so does a run that ends without a verdict.
+# Builds the bench from a copy of the checkout's rtl, model and tb with one patch applied, runs it and sets
+# verdicts. A step that cannot run returns 1, and so does a run that ends without a verdict.
 check() {
   local work=$build/$1
   local patch_file=$2
@@ -20,7 +20,7 @@ check() {
   verdicts=""
   rm -rf "$work"
   mkdir -p "$work"
-  cp -r "$source/rtl" "$source/model" "$source/tb" "$work/" || return 1
+  cp -r "$root/rtl" "$root/model" "$root/tb" "$work/" || return 1
   if [ -n "$patch_file" ]; then
     patch -d "$work" -p1 < "$(realpath "$patch_file")" > "$work/patch.log" 2>&1 || return 1
   fi
