@@ -53,6 +53,170 @@ nets of its new cells and the nets that cross them (``runs/eco_1.rst``), none of
 ``make handoff-sdc-check`` times each hand-off SDC against the project SDC. ``make handoff-fails`` shows
 each check failing on a bad input. Logs stay in ``build/handoff/checks``.
 
+Release 1.3
+-----------
+
+Release 1.3 lays the partition out again from its sources, which now hold release 1.2's kept count, with the
+spare cells of the spare-cell notes. The outline, pins, pin order, power grid and constraint set are release
+1.2's. We compared the views that ``make views`` wrote from the new layout with release 1.2's, read from
+commit ``a7d3840`` (view-compare-1):
+
+.. code-block:: sh
+
+   mkdir -p build/views_1.2
+   for f in $(git ls-tree --name-only a7d3840 views/eco1/); do git show a7d3840:$f > build/views_1.2/${f##*/}; done
+   make view-compare VIEW_BEFORE=build/views_1.2 VIEW_AFTER=views
+
+``scripts/view_compare.py`` fails when the outline, a pin, the pin order or the obstruction outside the pin
+strip differs, or when a file is missing or a line is not understood. ``make view-compare-fails`` moves
+``rsp_valid[2]`` by 0.144 um in a copy of the abstract and must see the comparison fail naming that pin.
+It does.
+
+Abstract
+~~~~~~~~
+
+- The outline is 89.748 x 96.000 um in both. All 383 pins (381 signal pins, ``VDD`` and ``VSS``) are
+  equal in name, direction, use, layers and rectangles, and they stand in the same order. Each supply pin
+  is its nine M6 straps.
+- The obstruction of M1 to M5 above the 0.5 um pin strip and the M6 bands are equal.
+- Only the obstruction inside the pin strip differs. ``flow/lib/abstract_lef.tcl`` writes there each
+  wire and via of the partition's own nets as drawn, from the top of the net's own pin up. In both
+  releases these are the nets of the 377 connected signal pins leaving their pins (``fb_data[9]``,
+  ``[10]``, ``[30]`` and ``[31]`` have no net inside). No other net runs in the strip. In release 1.2
+  316 of them leave straight north and 61 jog inside the strip, in release 1.3 314 and 63, so 89 nets
+  have a different count of rectangles.
+
+.. table:: Rectangles in the pin strip
+
+   =====  ===========  ===========  =======
+   layer  release 1.2  release 1.3  in both
+   =====  ===========  ===========  =======
+   M2     96           81           4
+   M3     350          342          161
+   M4     117          129          26
+   M5     240          245          160
+   all    803          797          351
+   =====  ===========  ===========  =======
+
+Boundary files
+~~~~~~~~~~~~~~
+
+.. table:: Boundary figures that moved (ps), release 1.2 and 1.3 at each corner
+
+   ====================================  ======  ======  ======  ======  ======  ======
+   figure                                SS 1.2  SS 1.3  TT 1.2  TT 1.3  FF 1.2  FF 1.3
+   ====================================  ======  ======  ======  ======  ======  ======
+   latency ``clk``                       208.1   210.4   157.3   159.0   131.2   132.7
+   latency ``ring_clk``                  62.7    62.9    46.8    47.0    38.6    38.8
+   transition ``clk``                    47.0    47.1    30.5    30.6    21.8    21.9
+   transition ``ring_clk``               31.7    32.1    20.4    20.6    14.7    14.8
+   transition ``ring_in_*``              225.0   225.9   139.3   139.9   94.7    95.1
+   transition ``rst_n``, ``ring_rst_n``  173.0   173.5   107.1   107.5   72.9    73.1
+   transition ``part_id``                12.2    10.9    8.0     7.2     5.9     5.3
+   ====================================  ======  ======  ======  ======  ======  ======
+
+The transition limits of the requests, the frame position, the feedback and the scan inputs, ``scan_in[3]``
+included, are unchanged, and so are the supply lines.
+
+- The latency is the mean clock arrival at the partition's registers, and the tree was built again on the
+  new placement. ``clk`` now reaches 3,049 clock pins of registers and register files instead of 3,023,
+  the difference being the 26 spare flops of the sub-bank and feedback islands, and ``ring_clk`` 112
+  instead of 110, the two of the ring island. The mean arrival moved 2.3 ps later on ``clk`` at SS and
+  0.2 ps on ``ring_clk``.
+- A transition limit is the transition that the budget's driving cell gives into the budget's load plus
+  the pin's own net, taken at the group's most lightly loaded pin (``flow/lib/abstract_lib.tcl``). So it
+  moves only where that pin's net moved. The lightest ring input now has 0.71 fF instead of 0.59 fF
+  (``ring_in_data[13]``, formerly ``ring_in_valid``), ``rst_n`` 0.69 fF instead of 0.62 fF, and the
+  lightest ``part_id`` pin 0.61 fF instead of 0.82 fF. ``part_id`` has no budget load, so its own net is
+  all that the driving cell sees. The lightest pin of the requests, the frame position and the test
+  inputs moved by less than 0.01 fF, and the lightest feedback pin is ``fb_data[31]``, which has no net
+  inside.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view has 614 arcs in both releases, with the same pin, related pin and timing type. None was added
+or removed. The cell area grew from 4,727.0 to 4,788.7 um2 at every corner. The Liberty area is the sum of
+the cells' Liberty areas. In the two routed databases the difference is the 380 spare cells (46.5 um2),
+their 50 tie cells (2.2 um2), 255 more logic cells (16.7 um2) from the new synthesis and repair, and
+3.6 um2 less in the clock tree.
+
+.. table:: Largest change of an arc value in each port group, release 1.2 to 1.3 (ps)
+
+   ================  ====  ==========  =======  =======  =======  ====================
+   group             arcs  value       SS       TT       FF       pin at SS
+   ================  ====  ==========  =======  =======  =======  ====================
+   ``clk``           2     latest      +2.90    -1.64    -1.75    ``clk``
+   ``clk``                 earliest    -12.33   -11.56   -11.32   ``clk``
+   ``ring_clk``      2     latest      -0.21    -0.23    -0.24    ``ring_clk``
+   ``ring_clk``            earliest    +0.29    +0.43    +0.52    ``ring_clk``
+   requests          296   setup       -26.56   -16.61   -12.52   ``req_maint[3]``
+   requests                hold        +25.74   +16.20   +10.82   ``req_maint[3]``
+   frame position    66    setup       +17.98   +13.12   +9.02    ``frame_pos[8]``
+   frame position          hold        +20.43   +14.40   +11.41   ``frame_pos[14]``
+   feedback          58    setup       -37.83   -27.29   -21.49   ``fb_valid``
+   feedback                hold        -18.70   -10.04   -5.59    ``fb_data[18]``
+   test inputs       8     setup       -26.28   -16.28   -12.10   ``scan_in[0]``
+   test inputs             hold        +25.74   +17.60   +12.29   ``scan_in[0]``
+   ring inputs       36    setup       -6.93    -4.79    -3.20    ``ring_in_data[6]``
+   ring inputs             hold        +6.08    +4.56    -2.93    ``ring_in_data[6]``
+   resets            4     setup       -30.31   -19.48   -12.94   ``rst_n``
+   resets                  hold        +29.19   +18.15   +11.98   ``rst_n``
+   ``part_id``       4     setup       +85.97   +63.92   +51.22   ``part_id[1]``
+   responses         116   delay       +45.32   +29.16   +20.65   ``rsp_dist1[55]``
+   responses               transition  +72.01   +46.53   +33.13   ``rsp_dist0[51]``
+   ``init_done``     1     delay       -5.38    -4.87    -4.85    ``init_done``
+   test outputs      3     delay       +14.09   +11.49   +10.44   ``scan_out[2]``
+   ring outputs      18    delay       +23.82   +15.93   +12.24   ``scan_out[3]``
+   ================  ====  ==========  =======  =======  =======  ====================
+
+The pin can differ at TT and FF, and the report names it. The output transitions of ``init_done`` and of
+the test and ring outputs moved by at most 1.5 ps.
+
+- Every setup and hold figure is the path from the pin through its input buffer to its port register,
+  less that register's clock arrival. Both are new, so the figures scatter about their old values: at SS
+  the mean change is +1.2 ps for setup and +1.0 ps for hold, and 87 of 237 setup arcs and 84 of 235 hold
+  arcs moved by more than 10 ps, at FF 9 and 7. ``req_maint[3]``, ``scan_in[0]`` and ``scan_in[2]`` now
+  enter through an LVT buffer instead of an RVT one. ``part_id`` is a strap bounded to 1 ns without a
+  hold check, and ``rst_n`` has no hold check in mode ``func``.
+- The output arcs moved by +1.0 ps on average at 23 fF and SS. ``rsp_dist1[55]`` is 45 ps later at
+  every load with the same driver, so the change lies between its register and its driver.
+  ``rsp_dist0[26]``, ``[50]``, ``[51]`` and ``[52]`` are driven by a BUFx5 instead of a BUFx6f, which
+  shows at large loads: ``rsp_dist0[51]`` rises 19 ps slower at 23 fF and 72 ps slower at 92 fF.
+- The earliest clock arrival, the ``min_clock_tree_path`` arc, is at a register file's clock pin in both
+  releases. Read on the two routed databases at SS, it is 144.8 ps in release 1.2 and 132.7 ps in
+  release 1.3, at another register file.
+
+A pin's capacitance in the views is its net inside the partition, wire and cell pins. 276 of the 383
+pins moved by more than 0.05 fF, by -0.12 fF on average. The largest changes are wire, where a port's
+buffer or driver now stands nearer to its pin or farther from it, and ``test_mode``, whose net now
+reaches six cell pins instead of five. Each change is the same at every corner but ``test_mode``'s
+(+1.84 fF at FF).
+
+.. table:: Largest change of a pin capacitance in each port group, SS (fF)
+
+   ==============  ====================  ===========  ===========
+   group           pin                   release 1.2  release 1.3
+   ==============  ====================  ===========  ===========
+   ``clk``         ``clk``               9.33         9.34
+   ``ring_clk``    ``ring_clk``          3.45         3.59
+   requests        ``req_pos[46]``       4.16         0.60
+   frame position  ``frame_pos[9]``      3.08         0.60
+   feedback        ``fb_data[17]``       0.61         1.54
+   test inputs     ``test_mode``         4.74         6.37
+   ring inputs     ``ring_in_data[0]``   0.60         1.23
+   resets          ``ring_rst_n``        0.63         1.09
+   ``part_id``     ``part_id[1]``        0.82         0.61
+   responses       ``rsp_valid[3]``      0.09         1.71
+   ``init_done``   ``init_done``         0.13         0.21
+   test outputs    ``scan_out[2]``       0.23         0.11
+   ring outputs    ``ring_out_data[6]``  1.64         0.24
+   ==============  ====================  ===========  ===========
+
+We did not time the top against these views here. The largest hold increases at FF, up to +12.3 ps at a
+partition input, and the tighter ``part_id`` limit, 5.3 ps at FF, are for the top's sign-off and port
+report of release 1.3 to judge.
+
 Instances and placement
 -----------------------
 

@@ -100,3 +100,7 @@ sources-partition-mutants-1,sign-off,,,,,,,"signoff run signoff/mf_partition.tom
 sources-make-bench-1,bench,,,,,,,"make bench: 12 of 12 runs pass; 4.000 bytes per cycle, latency 14, spread 0"
 sources-mutants-1,bench,,,,,,,"make feedback-mutants: release 1.2's seven mutants of the changed compare on the merged sources, all caught by the runs counts and feedback"
 sources-model-1,model,,,,,,,"make model: all five Murphi runs as expected, state counts unchanged"
+partition-signoff-4,sign-off,0.0545,,0.0047,0,0,2587.4,"release 1.3 partition (new layout with 380 spares and 50 tie cells): signoff run signoff/mf_partition.toml: 30 checks pass, record fails on cell area 2587.4 against release 1.1's 2510.8 (spares and tie cells 48.7 um2) and on excepted endpoints 752 against 750 (the ring reset's test-mode bypass maps to two gates, AO21 and AOI21, where release 1.1's synthesis gave one OA21, so its max delay and hold false path each cover one more gate input)"
+partition-signoff-5,sign-off,0.0545,,0.0047,0,0,2587.4,"the same layout with --record: SIGNOFF PASS, 30 checks; release 1.3's figures recorded; power 24.49 mW, IR 0.44% VDD 0.43% VSS, clock latency 210.4 ps, skew 26.5 ps at SS"
+view-compare-1,views,,,,,,,"make view-compare, release 1.3's partition views against release 1.2's: VIEW COMPARE PASS; 383 pins and the outline equal, obstructions differ only in the pin strip (803 to 797 rectangles); mean clk latency 2.3 ps later at SS; 614 arcs in every corner; cell area 4727.0 to 4788.7 um2"
+ndr-spacing-6,review,,,,,,,"make ndr-spacing on release 1.3's routed partition, full route with the rules on: 15 places on M2 at 18 nm and 236 beside the rails (M1 at 25 nm, M2 at 27 nm), every one on a clock wire the router tapered at a pin; 2078 of 3615 rule shapes written with the rule; NDR SPACING FAIL by its rule that any place fails"

@@ -34,19 +34,19 @@ bosten_mf_eco1,wire_length_um,258144
 mf_partition,bench_bytes_per_cycle,4
 mf_partition,bench_latency_cycles,14
 mf_partition,bench_latency_spread_cycles,0
-mf_partition,cell_area_um2,2510.76
+mf_partition,cell_area_um2,2587.37
 mf_partition,core_area_um2,8206.12
 mf_partition,die_area_um2,8615.81
-mf_partition,excepted_endpoints,750
+mf_partition,excepted_endpoints,752
 mf_partition,exceptions,20
-mf_partition,hold_slack_ns,0.002746
+mf_partition,hold_slack_ns,0.004662
 mf_partition,max_delays_ns,1
 mf_partition,period_ns,1
-mf_partition,power_mw,24.4192
-mf_partition,setup_slack_ns,0.039329
-mf_partition,synth_cells,14899
-mf_partition,timed_endpoints,14061
-mf_partition,wire_length_um,100131
+mf_partition,power_mw,24.4886
+mf_partition,setup_slack_ns,0.054519
+mf_partition,synth_cells,14913
+mf_partition,timed_endpoints,14062
+mf_partition,wire_length_um,100602
 mf_partition_eco1,bench_bytes_per_cycle,4
 mf_partition_eco1,bench_latency_cycles,14
 mf_partition_eco1,bench_latency_spread_cycles,0
