@@ -47,3 +47,20 @@ spare-report-fails:
 	    || { echo "spare-report-fails: no $$check FAIL naming '$$item'"; exit 1; }; \
 	done < $(SPARE_DAMAGED)/damage.txt
 	@echo "spare-report refused the floating input, the cleared dont_touch and the moved tie cell"
+
+# SPARE POWER
+# What the spares and tie cells draw at TT on each level's sign-off netlist and parasitics, with the timer's
+# vectorless activity. A measure for the release record, not a pass or fail.
+TT_LIBS := $(call corner_libs,TT)
+
+.PHONY: spare-power
+spare-power:
+	@mkdir -p $(SPARE_BUILD)
+	ODB=$(PARTITION_RESULTS)/6_final.odb LIBS="$(TT_LIBS)" SDC=constraints/mf_partition/func.sdc \
+	  SPEF=$(SIGNOFF_mf_partition)/parasitics/TT.spef $(OPENROAD_RUN) scripts/spare_power.tcl \
+	  > $(SPARE_BUILD)/mf_partition_power.log 2>&1 || { tail -n 5 $(SPARE_BUILD)/mf_partition_power.log; exit 1; }
+	@echo "mf_partition:"; grep -e ' cells ' $(SPARE_BUILD)/mf_partition_power.log
+	ODB=$(TOP_RESULTS)/6_final.odb LIBS="$(TT_LIBS) $(PARTITION_VIEWS)/mf_partition_typical.lib" \
+	  SDC=constraints/bosten_mf/func.sdc SPEF=$(SIGNOFF_bosten_mf)/parasitics/TT.spef $(OPENROAD_RUN) \
+	  scripts/spare_power.tcl > $(SPARE_BUILD)/bosten_mf_power.log 2>&1 || { tail -n 5 $(SPARE_BUILD)/bosten_mf_power.log; exit 1; }
+	@echo "bosten_mf:"; grep -e ' cells ' $(SPARE_BUILD)/bosten_mf_power.log

@@ -104,3 +104,6 @@ partition-signoff-4,sign-off,0.0545,,0.0047,0,0,2587.4,"release 1.3 partition (n
 partition-signoff-5,sign-off,0.0545,,0.0047,0,0,2587.4,"the same layout with --record: SIGNOFF PASS, 30 checks; release 1.3's figures recorded; power 24.49 mW, IR 0.44% VDD 0.43% VSS, clock latency 210.4 ps, skew 26.5 ps at SS"
 view-compare-1,views,,,,,,,"make view-compare, release 1.3's partition views against release 1.2's: VIEW COMPARE PASS; 383 pins and the outline equal, obstructions differ only in the pin strip (803 to 797 rectangles); mean clk latency 2.3 ps later at SS; 614 arcs in every corner; cell area 4727.0 to 4788.7 um2"
 ndr-spacing-6,review,,,,,,,"make ndr-spacing on release 1.3's routed partition, full route with the rules on: 15 places on M2 at 18 nm and 236 beside the rails (M1 at 25 nm, M2 at 27 nm), every one on a clock wire the router tapered at a pin; 2078 of 3615 rule shapes written with the rule; NDR SPACING FAIL by its rule that any place fails"
+loop-report-1,loop,,,,,,,"make loop-report on release 1.1's sign-off run (partition-signoff-3): worst setup into F1 per sub-bank 151.5 / 79.2 / 96.7 / 39.3 ps, from the register files' read data 185.0 / 181.6 / 190.7 / 133.8 ps; LOOP REPORT PASS"
+loop-report-2,loop,,,,,,,"make loop-report on release 1.2's (partition-signoff-eco1-5): into F1 151.8 / 100.9 / 79.4 / 55.7 ps, from the read data 186.8 / 176.9 / 177.5 / 137.6 ps"
+loop-report-3,loop,,,,,,,"make loop-report on release 1.3's (partition-signoff-5): into F1 80.2 / 67.8 / 132.4 / 95.8 ps, every worst path from loop_from_macro; from the read data 159.4 / 146.6 / 185.4 / 163.2 ps"
