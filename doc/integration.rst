@@ -3,27 +3,24 @@ Bosten-MF integration notes
 
 These notes are for the chip team that places ``bosten_mf``. The interface specification gives the
 function at the ports and the plan derives the structure and the budgets. Measured figures name their run
-(``runs/``); the clock insertion delay is given as mean and latest arrival in ps, transitions in ps.
+(``runs/``). Clock latencies and transitions are in ps.
 
 What is handed over
 -------------------
 
 ``bosten_mf`` is one top level with four instances of one hardened partition, ``mf_partition``
 (``u_part0`` to ``u_part3``). Each level is routed to GDS and judged by its own sign-off run.
-``make handoff`` collects both levels of release 1.2 in ``build/handoff``: the partition after the ECO
-that makes a feedback update keep the larger count (``runs/eco_1.rst``), from the sign-off folder
-``build/signoff/mf_partition_eco1`` and the flow results in ``build/eco1/flow/mf_partition``, and release
-1.1's top, from ``build/signoff/bosten_mf_eco1``, whose GDS is merged again with the patched partition in
-``build/eco1/flow/bosten_mf``.
+``make handoff`` collects both levels of release 1.3 in ``build/handoff``. Each level comes from its
+sign-off folder, ``build/signoff/mf_partition`` or ``build/signoff/bosten_mf``, and from the results of its
+last flow stage, the Vt ECO on the routed database (flow variant ``eco``), in
+``build/flow/<level>/results/asap7/<level>/eco``. The partition's views come from
+``build/flow/mf_partition/views``. ``mk/handoff.mk`` names each source in a variable, so a hand-off can be
+taken from another run's folders.
 
-Release 1.2 changes no pin, no port timing budget and no part of the top's layout. The ECO routed only the
-nets of its new cells and the nets that cross them (``runs/eco_1.rst``), none of them in the pin strip:
-
-- The abstract is byte for byte release 1.1's.
-- The timing views differ by at most 0.07 ps on an arc (``frame_pos[10]``'s setup check at SS), in the
-  cell's area (4,712.1 to 4,727.0 um2) and in ``clk``'s pin capacitance (9.30 to 9.33 fF at SS).
-- The boundary files differ in the registers' mean ``clk`` latency (0.4 ps later at SS, 0.3 ps at TT,
-  0.2 ps at FF) and in ``clk``'s transition limit (46.9 to 47.0 ps at SS, 21.9 to 21.8 ps at FF).
+Release 1.3 keeps release 1.2's outline, pins, pin order, power grid and constraint set, so no port timing
+budget changes. Both levels are laid out again with spare cells (``doc/spares.rst``). The partition's
+layout and views are those that partition-signoff-5 signed off, and section Release 1.3 gives how its views
+differ from release 1.2's.
 
 .. table:: Files in build/handoff
 
@@ -35,23 +32,37 @@ nets of its new cells and the nets that cross them (``runs/eco_1.rst``), none of
    ``mf_partition/mf_partition_<view>.boundary``  boundary figures of each view   ``flow/lib/abstract_lib.tcl``
    ``mf_partition/mf_partition.v``                netlist as signed off           sign-off, ``layout/final.v``
    ``mf_partition/mf_partition_<corner>.spef``    parasitics at SS, TT and FF     sign-off, ``parasitics/<corner>.spef``
-   ``mf_partition/mf_partition.gds``              layout after the ECO            flow, ``eco1/6_final.gds``
+   ``mf_partition/mf_partition.gds``              layout after the Vt ECO         flow, ``eco/6_final.gds``
    ``bosten_mf/bosten_mf.v``                      netlist as signed off           sign-off, ``layout/final.v``
    ``bosten_mf/bosten_mf_<corner>.spef``          parasitics at SS, TT and FF     sign-off, ``parasitics/<corner>.spef``
-   ``bosten_mf/bosten_mf.gds``                    assembled layout of the block   flow, ``eco1/6_final.gds``
+   ``bosten_mf/bosten_mf.gds``                    assembled layout of the block   flow, ``eco/6_final.gds``
    ``constraints/<level>/<mode>_<corner>.sdc``    SDC, reference pins resolved    ``scripts/handoff_sdc.tcl``
    ``sources.txt``, ``SHA256SUMS``                source of each copy, checksums  ``mk/handoff.mk``
    =============================================  ==============================  ======================================
 
-- The partition's views come from ``build/eco1/flow/mf_partition/views``, which its sign-off holds equal
-  to the committed ``views/eco1/``. We hand over no abstract or Liberty view of ``bosten_mf`` itself.
+- The partition's views come from ``build/flow/mf_partition/views``, which its sign-off holds equal to the
+  committed ``views/``. We hand over no abstract or Liberty view of ``bosten_mf`` itself.
 - The top's GDS holds the partition's layout under its four instances, so it is the assembled GDS. The
   register files have no layout and stay empty cells in both files.
+- Both levels carry spare cells and their tie cells in netlist and layout, 380 spares and 50 tie cells in
+  each partition. They are FIXED and ``dont_touch``, their inputs tied low and their outputs open. The
+  spare flops hang on the clock tree and are on no scan chain.
 
 ``make signoff`` builds both levels from RTL to GDS and runs ``signoff`` at each level and our own checks.
 ``make handoff`` then takes the copies, resolves the 12 SDC files and checks the GDS, and
 ``make handoff-sdc-check`` times each hand-off SDC against the project SDC. ``make handoff-fails`` shows
 each check failing on a bad input. Logs stay in ``build/handoff/checks``.
+
+Release 1.2 was an ECO on release 1.1's routed partition that makes a feedback update keep the larger count
+(``runs/eco_1.rst``), handed off with release 1.1's top. It changed no pin, no port timing budget and no
+part of the top's layout. The ECO routed only the nets of its new cells and the nets that cross them, none
+of them in the pin strip:
+
+- The abstract was byte for byte release 1.1's.
+- The timing views differed by at most 0.07 ps on an arc (``frame_pos[10]``'s setup check at SS), in the
+  cell's area (4,712.1 to 4,727.0 um2) and in ``clk``'s pin capacitance (9.30 to 9.33 fF at SS).
+- The boundary files differed in the registers' mean ``clk`` latency (0.4 ps later at SS, 0.3 ps at TT,
+  0.2 ps at FF) and in ``clk``'s transition limit (46.9 to 47.0 ps at SS, 21.9 to 21.8 ps at FF).
 
 Release 1.3
 -----------
@@ -338,7 +349,8 @@ Clocks
    clock         mode ``func``           mode ``shift``  drives
    ============  ======================  ==============  =========================================
    ``clk``       1.000 ns                10.000 ns       everything but the ring side of the nodes
-   ``ring_clk``  4.000 ns, asynchronous  10.000 ns       the ring side of the five ring nodes
+   ``ring_clk``  4.000 ns, asynchronous  10.000 ns       the ring side of the five ring nodes and
+                                                         the spare flops of the ring islands
    ============  ======================  ==============  =========================================
 
 - Each crossing between the clocks ends on an ``mf_sync`` or on a register that the handshake holds. It is
@@ -347,9 +359,11 @@ Clocks
   early by the partition's insertion delay, which the timing views carry as clock tree path arcs on
   ``clk`` and ``ring_clk``, and the clock stage then aligns the partitions' registers with the top's
   (section Boundary requirements of the partition).
-- The partition's clock ports are budgeted with a BUFx6f driver and 7 fF, 46.9 ps at SS and 21.9 ps at FF
-  on ``clk``. The top's tree delivered 34 to 40 ps at SS and 25 to 34 ps at FF in release 1.0, so each
-  pin now has a buffer of its own.
+- The partition's clock ports are budgeted with a BUFx6f driver and 7 fF. In release 1.3 that gives
+  ``clk`` a transition limit of 47.1 ps at SS and 21.9 ps at FF (``views/mf_partition_slow.boundary`` and
+  ``views/mf_partition_fast.boundary``, ``max_transition`` in the Liberty views). The top's tree
+  delivered 34 to 40 ps at SS and 25 to 34 ps at FF in release 1.0, so each pin now has a buffer of its
+  own.
 - The views are written without driving cells, which ``write_timing_model`` would count into every arc,
   and without the input loads of the partition SDC, which it would add to the pins' capacitance.
 - The views are written from the SDC as the flow reads it, so ``scan_en``, ``rst_n`` and ``ring_rst_n``
@@ -367,12 +381,17 @@ assumptions).
   setup and hold figures are scalars taken at those transitions, so a slower edge at the pin makes them
   optimistic by an amount that the views cannot show.
 - Clock arrival. At FF the mean arrival at the partition's registers, less the mean arrival at the top's
-  own registers, lies within -50.7 to +12.3 ps for ``clk`` and -68.3 to +25.0 ps for ``ring_clk``. With
-  the partition's mean register latency from its pin, 131.0 ps for ``clk`` and 38.6 ps for ``ring_clk``
-  at FF, the ``clk`` pin's arrival lies between 181.7 ps and 118.7 ps before the mean arrival at the
-  top's registers, and the ``ring_clk`` pin's between 106.9 ps and 13.6 ps before it.
+  own registers, lies within -50.7 to +12.3 ps for ``clk`` and -68.3 to +25.0 ps for ``ring_clk``, the
+  plan's window from the budget's hold slack in flat-timing-4. Release 1.3's mean register latency from
+  the pin at FF is 132.7 ps for ``clk`` and 38.8 ps for ``ring_clk`` (``views/mf_partition_fast.boundary``).
+  So the ``clk`` pin's arrival lies between 183.4 ps and 120.4 ps before the mean arrival at the top's
+  registers, and the ``ring_clk`` pin's between 107.1 ps and 13.8 ps before it.
 
-.. table:: Input transition limits of mf_partition (ps)
+The limits of release 1.3 are those of ``views/mf_partition_slow.boundary``, ``_typical.boundary`` and
+``_fast.boundary``, and each equals the pin's ``max_transition`` in the Liberty view of the same corner.
+Every pin of a group has the same limit.
+
+.. table:: Input transition limits of mf_partition, release 1.3 (ps)
 
    =============================================  =============  =====  =====  =====
    group                                          budget driver  SS     TT     FF
@@ -381,11 +400,11 @@ assumptions).
    ``frame_pos``, ``frame_long``, ``stream_pos``  BUFx4f, 78 fF  299.8  186.5  127.3
    ``fb_*``                                       BUFx4f, 29 fF  108.4  67.5   46.6
    ``scan_in``, ``scan_en``, ``test_mode``        BUFx2, 26 fF   202.9  125.6  85.4
-   ``ring_in_*``                                  BUFx2, 29 fF   225.0  139.3  94.7
-   ``rst_n``, ``ring_rst_n``                      BUFx2, 22 fF   173.0  107.1  72.9
-   ``part_id``                                    BUFx2          12.2   8.0    5.9
-   ``clk``                                        BUFx6f, 7 fF   46.9   30.5   21.9
-   ``ring_clk``                                   BUFx6f, 7 fF   31.7   20.4   14.7
+   ``ring_in_*``                                  BUFx2, 29 fF   225.9  139.9  95.1
+   ``rst_n``, ``ring_rst_n``                      BUFx2, 22 fF   173.5  107.5  73.1
+   ``part_id``                                    BUFx2          10.9   7.2    5.3
+   ``clk``                                        BUFx6f, 7 fF   47.1   30.6   21.9
+   ``ring_clk``                                   BUFx6f, 7 fF   32.1   20.6   14.8
    =============================================  =============  =====  =====  =====
 
 - The boundary file beside each view, ``mf_partition_<corner>.boundary``, lists these figures as lines
@@ -446,8 +465,8 @@ clock, so chain 4k+3 (3, 7, 11, 15, 19) is a ``ring_clk`` chain. The top has cha
   where each ``scan_in`` and ``scan_out`` has a BUFx2.
 - The SDFH flops have only QN, so a chain inverts once per flop. ``make scan-shift`` writes each chain's
   length and inversion to ``build/scripts/scan_shift/<level>/chains.txt`` and shifts every chain.
-- Reset synchronizer flops are on no chain. The clock gates are ICGx1 with SE from ``scan_en``. In mode
-  ``shift`` ``scan_en`` and ``test_mode`` are 1, in mode ``func`` 0.
+- Reset synchronizer flops and spare flops are on no chain. The clock gates are ICGx1 with SE from
+  ``scan_en``. In mode ``shift`` ``scan_en`` and ``test_mode`` are 1, in mode ``func`` 0.
 
 Ring order
 ----------
@@ -499,18 +518,20 @@ new IR run of the top.
   level's sign-off configuration). ``scripts/macro_power_view.py`` writes the run-time copy of its
   Liberty without the placeholder power figures, whose clock energy alone would give about 5.4 mW.
 
+The release column gives the release whose layout a figure was measured on.
+
 .. table:: Measured power and IR drop
 
-   ==================================================  ==============  ============================
-   figure                                              value           run
-   ==================================================  ==============  ============================
-   partition static IR drop, VDD and VSS (limit 1.0%)  0.51%, 0.44%    partition-signoff-2
-   top static IR drop at the bumps, VDD (limit 2.0%)   1.32%           top-signoff-11
-   top static IR drop at the bumps, VSS (limit 2.0%)   1.05%           top-signoff-11
-   both levels, VDD and VSS (limit 3%)                 1.83%, 1.49%    ``make ir-sum``
-   partition power                                     24.4 mW         partition-signoff-2
-   block power                                         112.6 mW        top-signoff-11
-   ==================================================  ==============  ============================
+   ==================================================  ==============  =======  ============================
+   figure                                              value           release  run
+   ==================================================  ==============  =======  ============================
+   partition static IR drop, VDD and VSS (limit 1.0%)  0.44%, 0.43%    1.3      partition-signoff-5
+   top static IR drop at the bumps, VDD (limit 2.0%)   1.32%           1.2      top-signoff-eco1-2
+   top static IR drop at the bumps, VSS (limit 2.0%)   1.05%           1.1      top-signoff-11
+   both levels, VDD and VSS (limit 3%)                 1.83%, 1.49%    1.1      ``make ir-sum``
+   partition power                                     24.5 mW         1.3      partition-signoff-5
+   block power                                         112.7 mW        1.2      top-signoff-eco1-2
+   ==================================================  ==============  =======  ============================
 
 Budgets
 -------
@@ -593,19 +614,19 @@ What was run and what was not
 
 .. table:: Results of the final runs
 
-   ==============================================  ====================  ============================
-   item                                            value                 run
-   ==============================================  ====================  ============================
-   sign-off verdict, ``mf_partition``              SIGNOFF PASS          partition-signoff-3
-   sign-off verdict, ``bosten_mf``                 SIGNOFF PASS          top-signoff-11
-   partition setup slack at SS, hold slack at FF   +39.3, +2.7 ps        partition-signoff-3
-   top setup slack at SS, hold slack at FF         +35.3, +1.8 ps        top-signoff-11
-   top slew at SS, pins over 0.32 ns               0, 0.312 ns           top-signoff-11
-   partition inputs over their limit, SS and FF    0, 0                  ``make port-report``
-   partition ``clk`` insertion delay at SS         207.7, 239.3          ``make clock-report``
-   ``clk`` transition at the partition pins at SS  16.5 to 17.1 ps       ``make port-report``
-   partition registers against the top's, FF       -36.1 to -8.3 ps      flat-timing-5
-   flat timing, worst setup and hold               +35.3, +1.8 ps        flat-timing-5, PASS
-   DRC markers in the sampled windows of the top   0 in 100              top-signoff-11
-   hand-off SDC check, 128 figures                 0.0000 ps apart       ``make handoff-sdc-check``
-   ==============================================  ====================  ============================
+   ==============================================  ====================  =======  ============================
+   item                                            value                 release  run
+   ==============================================  ====================  =======  ============================
+   sign-off verdict, ``mf_partition``              SIGNOFF PASS          1.3      partition-signoff-5
+   sign-off verdict, ``bosten_mf``                 SIGNOFF PASS          1.2      top-signoff-eco1-2
+   partition setup slack at SS, hold slack at FF   +54.5, +4.7 ps        1.3      partition-signoff-5
+   top setup slack at SS, hold slack at FF         +35.3, +1.8 ps        1.2      top-signoff-eco1-2
+   top worst slew at SS, pins over 0.32 ns         0.312 ns, 0           1.1      top-signoff-11
+   partition inputs over their limit, SS and FF    0, 0                  1.2      flat-timing-7, port report
+   partition ``clk`` latency and skew at SS        210.4, 26.5 ps        1.3      partition-signoff-5
+   ``clk`` transition at the partition pins at SS  16.5 to 17.1 ps       1.1      ``make port-report``
+   partition registers against the top's, FF       -25.2 to +2.5 ps      1.2      flat-timing-7, port report
+   flat timing, worst setup and hold               +35.3, +1.8 ps        1.2      flat-timing-7, PASS
+   DRC markers in the sampled windows of the top   0 in 100              1.2      top-signoff-eco1-2
+   hand-off SDC check, 16 comparisons              all within 0.1 ps     1.2      handoff-3
+   ==============================================  ====================  =======  ============================
