@@ -22,13 +22,34 @@ proc slew_violators {} {
   return $names
 }
 
-# One round: buffers for the partition pins over their limit, routed, then the nets ahead of them repaired
+# A partition input whose driver stands north of the pin is reached over the partition or from the channel
+# beyond it. Global routing can still read such a pin under its limit while the detailed route lands over it
+# (u_part1/req_row[23], 123 ps against 91 ps at FF, driven from the channel), so it is buffered too.
+proc pins_driven_from_north {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "mf_partition"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [lindex [[$other getInst] getLocation] 1] > $y} {
+          lappend names [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# One round: buffers for the partition pins over their limit or driven from the north, routed, then the nets
+# ahead of them repaired
 proc buffer_partition_pins {} {
   set block [ord::get_db_block]
   global_route -start_incremental
   estimate_parasitics -global_routing
   set added {}
-  foreach name [slew_violators] {
+  foreach name [lsort -unique [concat [slew_violators] [pins_driven_from_north]]] {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input" || $name in $::pin_buffers} continue
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "mf_partition"} continue
@@ -54,7 +75,8 @@ proc buffer_partition_pins {} {
   if {![llength $added]} {
     return 0
   }
-  utl::info FLW 963 "[llength $added] partition pins over their limit get a buffer of their own: [join $added {, }]."
+  utl::info FLW 963 "[llength $added] partition pins over their limit or driven from the north get a buffer of their own:\
+    [join $added {, }]."
 
   global_route -start_incremental
   estimate_parasitics -global_routing
