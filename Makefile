@@ -222,7 +222,7 @@ spare-picture: $(REPORTS)/spares.png
 
 $(REPORTS)/spares.png: $(STAMPS)/eco.done scripts/layout_picture.py flow/lib/layout_boxes.tcl
 	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(WORK)/spares.boxes $(OPENROAD) -no_splash -exit flow/lib/layout_boxes.tcl
-	BOXES=$(WORK)/spares.boxes PNG=$@ klayout -zz -r scripts/layout_picture.py
+	BOXES=$(WORK)/spares.boxes PNG=$@ SIZE=450 klayout -zz -r scripts/layout_picture.py
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-fails ci-flow

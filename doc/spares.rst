@@ -73,10 +73,17 @@ SDFH 6), and the partition 380 with 50 tie cells.
    ``output``          ``u_cand_buffer.m_axis*``           44: INV 4, AND2 5, NAND2 5, NOR2 4,
                                                            OR2 4, XOR2 3, MAJ 4, AO22 7, BUF 4,
                                                            SDFH 4
-   ``ring``            ``u_ring_node.*``                   32: flops on ``ring_clk``
+   ``stream``          ``u_stream_in.data*``,              32: as ``ring``, flops on ``clk``
+                       ``u_stream_in.history*``
+   ``ring``            ``u_ring_node.*``                   32: INV 3, AND2 4, NAND2 4, NOR2 3,
+                                                           OR2 3, XOR2 3, MAJ 3, AO22 4, BUF 3,
+                                                           SDFH 2, flops on ``ring_clk``
    ==================  ==================================  =====================================
 
-The encoder sits with the record's write registers, where ``u_encoder_low`` and ``u_encoder_high`` end.
+That is 420 spares and 56 tie cells in the top. The ``stream`` island serves the stream input and the
+hash lanes in the band's west quarter, which the crossbar's islands leave more than 70 um away.
+
+The encoder island sits with the record's write registers, where ``u_encoder_low`` and ``u_encoder_high`` end.
 The decoder island sits with the candidate buffer's read registers, between the register files and the
 skid pair, and the output island with the ``m_axis`` registers.
 
@@ -101,7 +108,7 @@ them.
 We clock the spare flops from the tree rather than tie their clocks. A tied clock would leave an
 unclocked register in every timing run, and a flop taken into use would need a clock wire and a new skew
 check. Hung on the tree, a used flop is already balanced. It costs the clock power of 28 flops in each
-partition and 30 in the top. We keep them out of the scan chains, since a flop in a chain has a loaded
+partition and 32 in the top. We keep them out of the scan chains, since a flop in a chain has a loaded
 output and a chain through an unused flop would test nothing.
 
 Using a spare
@@ -127,4 +134,7 @@ their area share, and for each sub-bank (partition) or band section (top) the di
 logic cell to the nearest spare of each type. It fails unless every spare of the plan is there with its
 cell, every input is tied, every flop is clocked, every output is unloaded, all of them and their tie
 nets are dont_touch and FIXED, none is SLVT, and none has moved since placement.
-``make spare-report-fails`` shows it failing on a database with one spare's input left floating.
+``make spare-report-fails`` shows it failing on a copy of the partition's database with one spare's
+input left floating, one spare's dont_touch cleared and one tie cell moved by a site, each by name.
+``make spare-power`` gives what the spares and tie cells draw at TT, and ``make spare-picture`` draws
+the partition with its islands in magenta (``runs/mf_partition_spares.png``).

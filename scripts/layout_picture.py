@@ -41,4 +41,5 @@ for kind, (color, filled) in STYLE.items():
 view.remove_unused_layers()
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PNG"], 900, 900)
+size = int(os.environ.get("SIZE", "900"))
+view.save_image(os.environ["PNG"], size, size)
