@@ -43,18 +43,19 @@ about 38 um apart. Together they hold at least release 1.2's 33 cells a sub-bank
 
 .. table:: Islands of ``mf_partition`` (``flow/mf_partition/spares.csv``)
 
-   ==================  ==============================  =====================================
-   island              anchor registers                spares
-   ==================  ==============================  =====================================
-   ``subbankK_loop``   ``g_subbank[K].u_subbank.loop_*``  45: INV 4, AND2 7, NAND2 4, NOR2 3,
-                                                        OR2 3, XOR2 3, MAJ 7, AO22 7, BUF 4,
-                                                        SDFH 3
-   ``subbankK_f1``     ``g_subbank[K].u_subbank.f1_*``    40: INV 3, AND2 5, NAND2 4, NOR2 3,
-                                                        OR2 3, XOR2 2, MAJ 5, AO22 9, BUF 3,
-                                                        SDFH 3
-   ``feedback``        ``fb_in_*``                    20: two of each type
-   ``ring``            ``u_ring_node.*``              20: two of each type, flops on ``ring_clk``
-   ==================  ==============================  =====================================
+   ==================  ===================================  =====================================
+   island              anchor registers                     spares
+   ==================  ===================================  =====================================
+   ``subbankK_loop``   ``g_subbank[K].u_subbank.loop_*``    45: INV 4, AND2 7, NAND2 4, NOR2 3,
+                                                            OR2 3, XOR2 3, MAJ 7, AO22 7, BUF 4,
+                                                            SDFH 3
+   ``subbankK_f1``     ``g_subbank[K].u_subbank.f1_*``      40: INV 3, AND2 5, NAND2 4, NOR2 3,
+                                                            OR2 3, XOR2 2, MAJ 5, AO22 9, BUF 3,
+                                                            SDFH 3
+   ``feedback``        ``fb_in_*``                          20: two of each type
+   ``ring``            ``u_ring_node.*``                    20: two of each type, flops on
+                                                            ``ring_clk``
+   ==================  ===================================  =====================================
 
 So a sub-bank has 85 spares (INV 7, AND2 12, NAND2 8, NOR2 6, OR2 6, XOR2 5, MAJ 12, AO22 16, BUF 7,
 SDFH 6), and the partition 380 with 50 tie cells.
