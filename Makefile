@@ -224,6 +224,14 @@ $(REPORTS)/spares.png: $(STAMPS)/eco.done scripts/layout_picture.py flow/lib/lay
 	ODB=$(ECO_RESULTS)/6_final.odb BOXES=$(WORK)/spares.boxes $(OPENROAD) -no_splash -exit flow/lib/layout_boxes.tcl
 	BOXES=$(WORK)/spares.boxes PNG=$@ SIZE=450 klayout -zz -r scripts/layout_picture.py
 
+# ROUTED PICTURE
+# The signed-off GDS, the top's with its partitions merged, one colour a metal layer, M8 and M9 hidden
+.PHONY: gds-picture
+gds-picture: $(REPORTS)/routed.png
+
+$(REPORTS)/routed.png: $(STAMPS)/eco.done scripts/gds_picture.py
+	GDS=$(ECO_RESULTS)/6_final.gds PNG=$@ HIDE="M8 M9" SIZE=450 klayout -zz -r scripts/gds_picture.py
+
 # CHECKS
 .PHONY: check-floorplan check-floorplan-fails ci-flow
 CHECK_FLOORPLAN = CONFIG=flow/$(BLOCK)/config.mk SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \

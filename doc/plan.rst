@@ -564,8 +564,9 @@ slack to the smallest input budget slack, in either mode. The budget's hold slac
      - 68.3, ring outputs, ``shift``
      - -68.3 to +25.0
 
-The partition's mean register latency from its pin, which turns a pin arrival into the offset, is 131.0 ps
-for ``clk`` and 38.6 ps for ``ring_clk`` at FF (207.7 and 62.7 ps at SS), from the boundary files.
+The partition's mean register latency from its pin, which turns a pin arrival into the offset, is 132.7 ps
+for ``clk`` and 38.8 ps for ``ring_clk`` at FF (210.4 and 62.9 ps at SS) in release 1.3, from the boundary
+files (131.0, 38.6, 207.7 and 62.7 ps in releases 1.1 and 1.2).
 
 The window keeps each boundary path's flat hold slack at or above zero if the top's own paths are as short
 as the budget's minimum delays assume. It does not make the flat slack as large as the budget slack: that
@@ -592,10 +593,11 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``90b21bf``, the last change under ``rtl/``. The first full pass took both
-levels through routing, GDS and a whole sign-off run, and what it found lay in the abstract, the
-constraints, the power grid and the flow: it called for no change to the RTL (``runs/top_route_2.rst``,
-``runs/top_route_3.rst``).
+The RTL was frozen at commit ``90b21bf``. The first full pass took both levels through routing, GDS and a
+whole sign-off run, and what it found lay in the abstract, the constraints, the power grid and the flow:
+it called for no change to the RTL (``runs/top_route_2.rst``, ``runs/top_route_3.rst``). Release 1.3
+makes the one change after the freeze, the kept count of a feedback update that release 1.2 had made as
+an ECO, with design-review row E1 as its reason.
 
 - A later RTL change needs a reason from a report, a review or a failing test, and a run record that
   names it.

@@ -107,3 +107,9 @@ ndr-spacing-6,review,,,,,,,"make ndr-spacing on release 1.3's routed partition, 
 loop-report-1,loop,,,,,,,"make loop-report on release 1.1's sign-off run (partition-signoff-3): worst setup into F1 per sub-bank 151.5 / 79.2 / 96.7 / 39.3 ps, from the register files' read data 185.0 / 181.6 / 190.7 / 133.8 ps; LOOP REPORT PASS"
 loop-report-2,loop,,,,,,,"make loop-report on release 1.2's (partition-signoff-eco1-5): into F1 151.8 / 100.9 / 79.4 / 55.7 ps, from the read data 186.8 / 176.9 / 177.5 / 137.6 ps"
 loop-report-3,loop,,,,,,,"make loop-report on release 1.3's (partition-signoff-5): into F1 80.2 / 67.8 / 132.4 / 95.8 ps, every worst path from loop_from_macro; from the read data 159.4 / 146.6 / 185.4 / 163.2 ps"
+r13-partition-1,route,0.0548,,0.0047,0,0,2587.4,"release 1.3 partition, make abstract on eight threads: spares in 10 islands at their centroids, legalization at most 2.6 um; clock tree setup +50.8 ps, hold +6.9 ps; detailed route 0 violations; Vt ECO nothing to swap, setup +54.8 ps, hold +4.7 ps"
+partition-release-r13-1,sign-off,0.0545,,0.0047,0,0,2587.4,"signoff run signoff/mf_partition.toml --release on release 1.3: SIGNOFF PASS, 31 checks, record within 2%"
+r13-top-1,route,0.0162,,0.0057,0,0,,"release 1.3 top on release 1.3's partition views: 420 spares in 9 islands; clock stage 28 alignment buffers; Vt ECO setup +16.2 ps, hold +5.7 ps, one pin still over its slew limit"
+top-signoff-12,sign-off,,,,,,,"signoff run signoff/bosten_mf.toml on r13-top-1: electrical fails on u_part1/req_row[23], 122.9 ps against 90.6 ps at FF, driven from a repair buffer in the channel north of u_part1; stopped before drc, every other check run had passed"
+r13-top-2,route,0.0129,,0.0064,0,0,2858.1,"release 1.3 top with the pin buffers for inputs driven from the north: 4 partition pins buffered at global route (u_part1/req_pos[60], req_row[21], [22], [23]), 0 over their limit after routing; Vt ECO nothing to swap, setup +12.9 ps, hold +6.4 ps"
+top-signoff-13,sign-off,0.0168,,0.0050,0,0,2858.1,"signoff run signoff/bosten_mf.toml --record on r13-top-2: SIGNOFF PASS, 31 checks; worst setup s_axis_tkeep[2] to u_stream_in.position[15] (+16.8 ps, release 1.2's worst endpoint too, +35.3 ps there); power 112.97 mW; DRC 0 in 100 windows, LVS clean"

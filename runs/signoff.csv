@@ -2,19 +2,19 @@ name,figure,value
 bosten_mf,bench_bytes_per_cycle,4
 bosten_mf,bench_latency_cycles,14
 bosten_mf,bench_latency_spread_cycles,0
-bosten_mf,cell_area_um2,2802.04
+bosten_mf,cell_area_um2,2858.1
 bosten_mf,core_area_um2,45910.2
 bosten_mf,die_area_um2,46859.9
 bosten_mf,excepted_endpoints,630
 bosten_mf,exceptions,16
-bosten_mf,hold_slack_ns,0.001794
+bosten_mf,hold_slack_ns,0.005028
 bosten_mf,max_delays_ns,1
 bosten_mf,period_ns,1
-bosten_mf,power_mw,112.649
-bosten_mf,setup_slack_ns,0.035271
+bosten_mf,power_mw,112.968
+bosten_mf,setup_slack_ns,0.016754
 bosten_mf,synth_cells,15160
 bosten_mf,timed_endpoints,13853
-bosten_mf,wire_length_um,258144
+bosten_mf,wire_length_um,264020
 bosten_mf_eco1,bench_bytes_per_cycle,4
 bosten_mf_eco1,bench_latency_cycles,14
 bosten_mf_eco1,bench_latency_spread_cycles,0
