@@ -113,3 +113,9 @@ r13-top-1,route,0.0162,,0.0057,0,0,,"release 1.3 top on release 1.3's partition 
 top-signoff-12,sign-off,,,,,,,"signoff run signoff/bosten_mf.toml on r13-top-1: electrical fails on u_part1/req_row[23], 122.9 ps against 90.6 ps at FF, driven from a repair buffer in the channel north of u_part1; stopped before drc, every other check run had passed"
 r13-top-2,route,0.0129,,0.0064,0,0,2858.1,"release 1.3 top with the pin buffers for inputs driven from the north: 4 partition pins buffered at global route (u_part1/req_pos[60], req_row[21], [22], [23]), 0 over their limit after routing; Vt ECO nothing to swap, setup +12.9 ps, hold +6.4 ps"
 top-signoff-13,sign-off,0.0168,,0.0050,0,0,2858.1,"signoff run signoff/bosten_mf.toml --record on r13-top-2: SIGNOFF PASS, 31 checks; worst setup s_axis_tkeep[2] to u_stream_in.position[15] (+16.8 ps, release 1.2's worst endpoint too, +35.3 ps there); power 112.97 mW; DRC 0 in 100 windows, LVS clean"
+handoff-4,hand-off,,,,,,,"release 1.3 hand-off (make handoff) from partition-signoff-5 and top-signoff-13: 29 files, HANDOFF GDS PASS"
+own-checks-r13-1,own checks,0.0168,,0.0047,,,,"make own-checks on release 1.3: OWN CHECKS PASS; scan shift through every chain of both netlists, SLVT 20.26% partition and 5.48% top, clock report, IR sum 1.760%, flat timing (flat-timing-8), spare report of both levels"
+flat-timing-8,flat timing,0.0168,,0.0047,,,,"release 1.3: FLAT TIMING PASS, func SS setup +16.8 ps, FF hold +4.7 ps; shift FF hold +5.0 ps; port report: every input within its limit, smallest margin 7.6 ps at FF; u_part1 ring_clk +26.7 ps against the window's +25.0"
+spare-report-1,own checks,,,,,,,"make spare-report on release 1.3: partition 380 spares and 50 tie cells, 1.80% of 2587.4 um2; top 420 and 56, 1.81% of 2857.8 um2; every check passes on both levels"
+spare-power-1,own checks,,,,,,,"make spare-power on release 1.3 at TT, vectorless: partition spares and ties 0.074 mW (flops 0.037), top 0.084 mW (flops 0.042)"
+spare-report-fails-1,own checks,,,,,,,"make spare-report-fails on release 1.3's partition: the damaged copy (one spare input left floating, one dont_touch cleared, one tie cell moved a site) fails inputs_tied, dont_touch and unmoved, each naming its item"
