@@ -385,7 +385,9 @@ assumptions).
   plan's window from the budget's hold slack in flat-timing-4. Release 1.3's mean register latency from
   the pin at FF is 132.7 ps for ``clk`` and 38.8 ps for ``ring_clk`` (``views/mf_partition_fast.boundary``).
   So the ``clk`` pin's arrival lies between 183.4 ps and 120.4 ps before the mean arrival at the top's
-  registers, and the ``ring_clk`` pin's between 107.1 ps and 13.8 ps before it.
+  registers, and the ``ring_clk`` pin's between 107.1 ps and 13.8 ps before it. In release 1.3,
+  ``u_part1``'s ``ring_clk`` registers stand 26.7 ps after the top's, 1.7 ps over the window, with its ring
+  inputs' flat hold slack at 100.0 ps (``make port-report``, flat-timing-8).
 
 The limits of release 1.3 are those of ``views/mf_partition_slow.boundary``, ``_typical.boundary`` and
 ``_fast.boundary``, and each equals the pin's ``max_transition`` in the Liberty view of the same corner.
@@ -526,11 +528,11 @@ The release column gives the release whose layout a figure was measured on.
    figure                                              value           release  run
    ==================================================  ==============  =======  ============================
    partition static IR drop, VDD and VSS (limit 1.0%)  0.44%, 0.43%    1.3      partition-signoff-5
-   top static IR drop at the bumps, VDD (limit 2.0%)   1.32%           1.2      top-signoff-eco1-2
-   top static IR drop at the bumps, VSS (limit 2.0%)   1.05%           1.1      top-signoff-11
-   both levels, VDD and VSS (limit 3%)                 1.83%, 1.49%    1.1      ``make ir-sum``
+   top static IR drop at the bumps, VDD (limit 2.0%)   1.32%           1.3      top-signoff-13
+   top static IR drop at the bumps, VSS (limit 2.0%)   1.05%           1.3      top-signoff-13
+   both levels, VDD and VSS (limit 3%)                 1.76%, 1.48%    1.3      ``make ir-sum``
    partition power                                     24.5 mW         1.3      partition-signoff-5
-   block power                                         112.7 mW        1.2      top-signoff-eco1-2
+   block power                                         113.0 mW        1.3      top-signoff-13
    ==================================================  ==============  =======  ============================
 
 Budgets
@@ -618,15 +620,15 @@ What was run and what was not
    item                                            value                 release  run
    ==============================================  ====================  =======  ============================
    sign-off verdict, ``mf_partition``              SIGNOFF PASS          1.3      partition-signoff-5
-   sign-off verdict, ``bosten_mf``                 SIGNOFF PASS          1.2      top-signoff-eco1-2
+   sign-off verdict, ``bosten_mf``                 SIGNOFF PASS          1.3      top-signoff-13
    partition setup slack at SS, hold slack at FF   +54.5, +4.7 ps        1.3      partition-signoff-5
-   top setup slack at SS, hold slack at FF         +35.3, +1.8 ps        1.2      top-signoff-eco1-2
-   top worst slew at SS, pins over 0.32 ns         0.312 ns, 0           1.1      top-signoff-11
-   partition inputs over their limit, SS and FF    0, 0                  1.2      flat-timing-7, port report
+   top setup slack at SS, hold slack at FF         +16.8, +5.0 ps        1.3      top-signoff-13
+   top worst slew at SS, pins over 0.32 ns         0.304 ns, 0           1.3      top-signoff-13
+   partition inputs over their limit, SS and FF    0, 0                  1.3      port report, flat-timing-8
    partition ``clk`` latency and skew at SS        210.4, 26.5 ps        1.3      partition-signoff-5
-   ``clk`` transition at the partition pins at SS  16.5 to 17.1 ps       1.1      ``make port-report``
-   partition registers against the top's, FF       -25.2 to +2.5 ps      1.2      flat-timing-7, port report
-   flat timing, worst setup and hold               +35.3, +1.8 ps        1.2      flat-timing-7, PASS
-   DRC markers in the sampled windows of the top   0 in 100              1.2      top-signoff-eco1-2
-   hand-off SDC check, 16 comparisons              all within 0.1 ps     1.2      handoff-3
+   ``clk`` transition at the partition pins at SS  16.6 to 17.1 ps       1.3      ``make port-report``
+   partition registers against the top's, FF       -19.1 to +2.1 ps      1.3      port report, flat-timing-8
+   flat timing, worst setup and hold               +16.8, +4.7 ps        1.3      flat-timing-8, PASS
+   DRC markers in the sampled windows of the top   0 in 100              1.3      top-signoff-13
+   hand-off SDC check, 16 comparisons              all within 0.1 ps     1.3      handoff-sdc-4
    ==============================================  ====================  =======  ============================

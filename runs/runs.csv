@@ -119,3 +119,5 @@ flat-timing-8,flat timing,0.0168,,0.0047,,,,"release 1.3: FLAT TIMING PASS, func
 spare-report-1,own checks,,,,,,,"make spare-report on release 1.3: partition 380 spares and 50 tie cells, 1.80% of 2587.4 um2; top 420 and 56, 1.81% of 2857.8 um2; every check passes on both levels"
 spare-power-1,own checks,,,,,,,"make spare-power on release 1.3 at TT, vectorless: partition spares and ties 0.074 mW (flops 0.037), top 0.084 mW (flops 0.042)"
 spare-report-fails-1,own checks,,,,,,,"make spare-report-fails on release 1.3's partition: the damaged copy (one spare input left floating, one dont_touch cleared, one tie cell moved a site) fails inputs_tied, dont_touch and unmoved, each naming its item"
+top-release-r13-1,sign-off,0.0168,,0.0050,0,0,2858.1,"signoff run signoff/bosten_mf.toml --release on release 1.3: SIGNOFF PASS, 32 checks, record within 2%"
+handoff-sdc-4,hand-off,,,,,,,"make handoff-sdc-check on release 1.3's hand-off: HANDOFF SDC PASS, 16 comparisons, every figure within 0.1 ps"
