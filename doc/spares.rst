@@ -125,7 +125,11 @@ shows.
   net, and the skew and hold of its paths read again. To keep scan coverage, take ``SE`` to ``scan_en``
   and cut it into its clock's chain by ``SI`` and ``QN``, then update the chain order that
   ``make scan-shift`` reads. Otherwise it stays out of the chains, and the scan report lists it.
-- The route then changes only the nets of the used spares and of the cells whose pins they take.
+- The route then changes only the nets of the used spares and of the cells whose pins they take. It runs
+  with the clock tree's non-default rules on, and ``make ndr-spacing`` with the released database as
+  ``NDR_REFERENCE`` then shows whether a changed net passes a rule wire below the rule's spacing. Where
+  the router tapers a rule wire onto a pin, the rule does not hold against the rails in the release
+  itself (``runs/release_1_3.rst``, section Clock tree rule in the full route).
 
 Check
 -----

@@ -121,3 +121,4 @@ spare-power-1,own checks,,,,,,,"make spare-power on release 1.3 at TT, vectorles
 spare-report-fails-1,own checks,,,,,,,"make spare-report-fails on release 1.3's partition: the damaged copy (one spare input left floating, one dont_touch cleared, one tie cell moved a site) fails inputs_tied, dont_touch and unmoved, each naming its item"
 top-release-r13-1,sign-off,0.0168,,0.0050,0,0,2858.1,"signoff run signoff/bosten_mf.toml --release on release 1.3: SIGNOFF PASS, 32 checks, record within 2%"
 handoff-sdc-4,hand-off,,,,,,,"make handoff-sdc-check on release 1.3's hand-off: HANDOFF SDC PASS, 16 comparisons, every figure within 0.1 ps"
+ci-r13-2,ci,,,,,,,".ci/run on a clean clone of cbc8ee0 with an empty HOME: 4 passed (signoff of the sources, the partition with its planted faults, reset check, flow with the spares through global placement), 8 min 32 s"
