@@ -18,6 +18,7 @@ N/A there; ``signoff lock`` passes in the project's own checkout.
    clean-signoff-4  ea78a04   both levels SIGNOFF PASS, own checks pass        131 min     1 min
    clean-signoff-5  a7d3840   four configurations SIGNOFF PASS, own checks     194 min     1 min
                               of both releases pass
+   clean-signoff-6  15f407f   both levels SIGNOFF PASS, own checks pass        120 min     1 min
    ===============  ========  ==============================================  ==========  ==========
 
 clean-signoff-1
@@ -146,3 +147,34 @@ of handoff-3 in the project's build folder, the six SPEF files differ in their `
 the two GDS files differ in records that we did not look at. The lock check reads N/A in the clone, as
 before; ``signoff run --release`` ran in the project's checkout (partition-release-eco1-1,
 top-release-eco1-1).
+
+clean-signoff-6
+---------------
+
+Release 1.3, plain ``make signoff`` and ``make handoff`` in a fresh clone of ``15f407f`` with an empty
+``HOME``, while the project's build folder held the same design and CI and the top's ``--release`` run
+shared the machine. ``make signoff`` rebuilt both levels from RTL to GDS with their spare cells, signed
+each off, and ran the reset check and the own checks, the spare report among them. The partition's
+routed DEF and netlist and the top's are byte for byte those of the project's build (partition-signoff-5,
+top-signoff-13), and every sign-off figure equals the project's runs. From the log::
+
+   SIGNOFF PASS mf_partition: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bosten_mf: 31 passed; not applicable: lock, frozen, antenna
+   RESET XCHECK PASS
+   SLVT SHARE PASS: mf_partition has 20.26 % SLVT cells, at most 32 %
+   SLVT SHARE PASS: bosten_mf has 5.48 % SLVT cells, at most 32 %
+   IR SUM PASS: at most 1.760 % on a rail, within 3.0 %
+   FLAT TIMING PASS: no negative slack; parasitics extracted at sign-off, clocks propagated, the top's
+   hand-off SDC
+   SPARE REPORT PASS
+   SPARE REPORT PASS
+   OWN CHECKS PASS
+   HANDOFF GDS PASS: bosten_mf holds 4 instances of mf_partition, each with the layout of
+   build/handoff/mf_partition/mf_partition.gds
+   Hand-off in build/handoff: 29 files, their sources in sources.txt
+
+The signoff part took 7,182 s and the hand-off 41 s. Of the 29 hand-off files, 21 are byte for byte those
+of handoff-4 in the project's build folder, the six SPEF files differ in their ``*DATE`` line alone, and
+the two GDS files differ in records that we did not look at. The lock check reads N/A in the clone, as
+before; ``signoff run --release`` ran in the project's checkout (partition-release-r13-1,
+top-release-r13-1).

@@ -122,3 +122,5 @@ spare-report-fails-1,own checks,,,,,,,"make spare-report-fails on release 1.3's 
 top-release-r13-1,sign-off,0.0168,,0.0050,0,0,2858.1,"signoff run signoff/bosten_mf.toml --release on release 1.3: SIGNOFF PASS, 32 checks, record within 2%"
 handoff-sdc-4,hand-off,,,,,,,"make handoff-sdc-check on release 1.3's hand-off: HANDOFF SDC PASS, 16 comparisons, every figure within 0.1 ps"
 ci-r13-2,ci,,,,,,,".ci/run on a clean clone of cbc8ee0 with an empty HOME: 4 passed (signoff of the sources, the partition with its planted faults, reset check, flow with the spares through global placement), 8 min 32 s"
+clean-signoff-6,sign-off,0.0168,,0.0050,0,0,2858.1,"release 1.3: make signoff and make handoff in a clean clone of 15f407f with an empty HOME: both levels SIGNOFF PASS with the recorded figures, DEFs and netlists byte-equal to the project build, reset check and own checks (spare report among them) pass; 7182 s and 41 s, 29 hand-off files, 21 byte-equal to handoff-4, SPEFs differ in *DATE only"
+ci-r13-1,ci,,,,,,,".ci/run on a clean clone of 2149bf2 with an empty HOME: 4 passed, 9 min 29 s"
