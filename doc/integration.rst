@@ -282,6 +282,15 @@ The partition's 381 signal pins lie on its south edge, 0.3 um deep, alternately 
 sub-bank with ``clk`` at the middle. A sub-bank's group holds its bits of ``req_valid``, ``req_maint``,
 ``req_row``, ``req_tag``, ``req_pos``, ``rsp_valid``, ``rsp_dist0`` and ``rsp_dist1``, in that order.
 
+The partition samples a slot's request (``req_valid`` or ``req_maint``) with ``req_row``, ``req_tag``,
+``req_pos``, ``frame_pos``, ``frame_long`` and ``stream_pos`` at one edge of ``clk``, and drives
+``rsp_valid`` with ``rsp_dist0`` and ``rsp_dist1`` from the fourth edge after it. ``frame_pos`` is the
+position of the first byte of the slot's frame, ``frame_long`` is set for a beat with 4,096 or more beats
+of its frame ahead of it, and a lookup's limit L is 16,383 when ``frame_long`` is set and otherwise the
+smaller of 16,383 and ``req_pos`` - ``frame_pos``. ``stream_pos`` is the slot's stream position.
+``init_done`` falls as the partition's logic is reset, at the latest at the sixth edge of ``clk`` after
+``rst_n`` falls, and rises once its four sub-banks have cleared their rows.
+
 .. table:: mf_partition pins, west to east
 
    =========================================================  =============  =====
@@ -432,15 +441,22 @@ Both resets are asynchronous at the ports and active low. Each level synchronize
 ``mf_reset_sync``, so the raw ``rst_n`` and ``ring_rst_n`` reach the top's synchronizers and the pins of
 all four partitions, and the chip needs no synchronizer for them.
 
-.. table:: Resets (the interface specification, section Resets)
+.. list-table:: Resets (the interface specification, section Resets)
+   :header-rows: 1
 
-   ==============  ===========================================  ======================================================
-   reset           minimum length                               first access after it
-   ==============  ===========================================  ======================================================
-   ``rst_n``       16 ``clk`` cycles, ``clk`` running           first edge with ``s_axis_tready`` or ``fb_ready`` high
-   ``ring_rst_n``  8 ``ring_clk`` cycles, ``ring_clk`` running  host's first word at the 8th ring edge after the rise
-   both            both lengths, both clocks running            as above, required at power-up
-   ==============  ===========================================  ======================================================
+   * - reset
+     - minimum length
+     - first access after it
+   * - ``rst_n``
+     - 16 ``clk`` cycles, ``clk`` running
+     - a beat or feedback word at the first edge with ``s_axis_tready`` or ``fb_ready`` high, a register
+       command that its node takes from the 8th ``clk`` edge after the rise
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles and 4 ``clk`` cycles, both clocks running
+     - host's first word at the 8th ring edge after the rise
+   * - both
+     - 16 ``clk`` cycles and 8 ``ring_clk`` cycles each, both clocks running
+     - as above, required at power-up
 
 - At the synchronized assertion the handshake outputs fall, at the latest at the fourth edge of their
   clock after the reset input falls, and the logic is reset two cycles later. On release the logic leaves

@@ -292,9 +292,9 @@ Flow control and latency
   ``m_axis_tready`` held high, ``s_axis_tready`` stays high once it has risen after reset, and the block
   takes four bytes every cycle that a beat is offered. From an empty block with ``m_axis_tready`` held
   low, at least 128 beats are accepted before ``s_axis_tready`` falls.
-- A beat accepted at edge a appears on ``m_axis`` from edge a+14 when every earlier row has left and
-  ``m_axis_tready`` is high: ``m_axis_tvalid`` rises at edge a+14 and the earliest handshake is at edge
-  a+15. That latency is the same for every lane, sub-bank and partition.
+- A beat accepted at edge a appears on ``m_axis`` from edge a+14 when every earlier row has left by edge
+  a+14: ``m_axis_tvalid`` is high for its row from edge a+14, and with ``m_axis_tready`` high at edge a+15
+  the handshake is at edge a+15. That latency is the same for every lane, sub-bank and partition.
 
 Control ring
 ------------
@@ -346,9 +346,9 @@ Node operation
 - A command that finds the node busy (an access still held, or its response not yet sent) is not
   performed and is answered busy. A node keeps one busy answer. A further command that arrives while a
   busy answer is waiting is discarded without an answer.
-- A node inserts a response frame only into two consecutive idle words, replacing exactly those. A
-  response never overwrites a passing word, and two nodes' responses never interleave. The response of the
-  held access leaves before a busy answer.
+- A node inserts a response frame only into two consecutive idle words that do not directly follow a
+  header word, replacing exactly those. A response never overwrites a passing word, and two nodes'
+  responses never interleave. The response of the held access leaves before a busy answer.
 - Frames for other nodes and response frames pass unchanged. A command header of the node's own id
   without a data word right behind it is discarded without an answer. Any other header without a data
   word passes unchanged.
@@ -358,11 +358,11 @@ Node operation
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits, in the core clock domain. A write to an address that is not listed, or to a
-read-only register (RO), has no effect and answers error. A write to a counter clears it and answers
-done. A read of an address that is not listed answers error
-with data 0. Counters saturate at ``16'hFFFF``. A write of any value to a counter clears it, and events in
-the cycle of the clear are not counted.
+Registers are 16 bits, in the core clock domain. Bits that a register's row does not list read 0, and writing
+them has no effect. A write to an address that is not listed, or to a read-only register (RO), has no effect
+and answers error. A write to a counter clears it and answers done. A read of an address that is not listed
+answers error with data 0. Counters saturate at ``16'hFFFF``. A write of any value to a counter clears it, and
+events in the cycle of the clear are not counted.
 
 .. list-table:: Every node
    :header-rows: 1
@@ -456,12 +456,14 @@ completed normally.
      - first access after it
    * - ``rst_n``
      - 16 cycles of ``clk``, with ``clk`` running
-     - a beat or feedback word at the first edge with ``s_axis_tready`` or ``fb_ready`` high
+     - a beat or feedback word at the first edge with ``s_axis_tready`` or ``fb_ready`` high, a register
+       command that its node takes from the 8th edge of ``clk`` after ``rst_n`` rises
    * - ``ring_rst_n``
-     - 8 cycles of ``ring_clk``, with ``ring_clk`` running
+     - 8 cycles of ``ring_clk`` and 4 cycles of ``clk``, with both clocks running
      - the host may send its first word at the 8th ring edge after ``ring_rst_n`` rises
    * - both
-     - both lengths, with both clocks running (required at power-up)
+     - 16 cycles of ``clk`` and 8 cycles of ``ring_clk`` each, with both clocks running (required at
+       power-up)
      - as above
 
 Core reset alone
@@ -473,10 +475,13 @@ Core reset alone
   and the counters).
 - Each sub-bank then writes every row of the hash table to zero, which takes 128 cycles, and reports it.
   ``s_axis_tready`` and ``fb_ready`` rise together once all four partitions have reported. Register
-  accesses work normally during the clear.
+  accesses work normally during the clear, from the 8th cycle of ``clk`` after ``rst_n`` rises.
 - The ring keeps running. A ring access whose crossing meets the core reset completes with status error
   and is not performed, unless it was performed before the reset, in which case it completes done. Either
-  way it never hangs. Commands that arrive during the core reset are answered error.
+  way it never hangs. Commands that a node takes off the ring from the 4th edge of ``clk`` after
+  ``rst_n`` falls until ``rst_n`` rises are answered error and not performed, and one taken in the 8
+  cycles of ``clk`` after it rises is either answered error and not performed or performed and answered
+  done.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
