@@ -19,6 +19,8 @@ N/A there; ``signoff lock`` passes in the project's own checkout.
    clean-signoff-5  a7d3840   four configurations SIGNOFF PASS, own checks     194 min     1 min
                               of both releases pass
    clean-signoff-6  15f407f   both levels SIGNOFF PASS, own checks pass        120 min     1 min
+   clean-signoff-7  1860c27   both levels SIGNOFF PASS, own checks pass,       160 min     1 min
+                              on a new machine
    ===============  ========  ==============================================  ==========  ==========
 
 clean-signoff-1
@@ -178,3 +180,25 @@ of handoff-4 in the project's build folder, the six SPEF files differ in their `
 the two GDS files differ in records that we did not look at. The lock check reads N/A in the clone, as
 before; ``signoff run --release`` ran in the project's checkout (partition-release-r13-1,
 top-release-r13-1).
+
+clean-signoff-7
+---------------
+
+Release 1.3 again, plain ``make signoff`` and ``make handoff`` in a fresh clone of ``1860c27`` (the files
+of ``15f407f`` for every build input) with an empty ``HOME``, on a machine that held no earlier build.
+CI and a Verilator probe shared the machine for part of the run, which took 9,626 s and the hand-off 68
+s. Both levels came out with release 1.3's sign-off figures to the last digit (partition setup +54.5 ps,
+hold +4.7 ps, 2,587.4 um2; top setup +16.8 ps, hold +5.0 ps, 2,858.1 um2), so the record check passed at
+both, and the rebuilt check found the partition's views equal to the committed ones. From the log::
+
+   SIGNOFF PASS mf_partition: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bosten_mf: 31 passed; not applicable: lock, frozen, antenna
+   RESET XCHECK PASS
+   IR SUM PASS: at most 1.760 % on a rail, within 3.0 %
+   OWN CHECKS PASS
+   HANDOFF GDS PASS: bosten_mf holds 4 instances of mf_partition, each with the layout of
+   build/handoff/mf_partition/mf_partition.gds
+   Hand-off in build/handoff: 29 files, their sources in sources.txt
+
+No earlier build was on this machine, so the routed DEFs, netlists and hand-off files were not compared
+byte for byte with clean-signoff-6's.

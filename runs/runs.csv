@@ -127,3 +127,5 @@ ci-r13-1,ci,,,,,,,".ci/run on a clean clone of 2149bf2 with an empty HOME: 4 pas
 reset-probe-1,probe,,,,,,,"one partition node of release 1.3 (mf_ring_node with both mf_reset_sync and mf_part_regs) in Verilator: ring reset during a write of SCRATCH, next command at the 8th ring edge after the release; held 8 ring_clk cycles, 48 to 459 of 2,560 trials fail at clk 28 to 800 ns, none up to 27 ns; held also 3 or 4 clk cycles, none at 1 to 800 ns; probe bench not in the repository (runs/reset_lengths.rst)"
 reset-probe-2,probe,,,,,,,"same node, power-up from random start states without ring traffic: rst_n released after 16 clk cycles at 1 GHz, an access after the core reset in 0, 6 and 6 of 400 at ring_clk 4, 6 and 8 ns; rst_n also held 8 ring_clk cycles, either reset released first, none of 300 at each ring_clk period from 4 to 40 ns"
 reset-probe-3,probe,,,,,,,"same node, write of SCRATCH taken around a core reset of 16 cycles at clk 1 to 100 ns: answered error when taken up to the 3rd or 4th clk edge after the rise, done from the 4th to 7th; errors from the 1st to 3rd edge after the fall; no trial against the new words of section Core reset alone"
+ci-26-1,ci,,,,,,,".ci/run on a clean clone of dff60a7 with an empty HOME: 4 passed (signoff of the sources, the partition with its planted faults, reset check, flow through global placement), 665 s"
+clean-signoff-7,sign-off,0.0168,,0.0050,0,0,2858.1,"release 1.3: make signoff and make handoff in a clean clone of 1860c27 with an empty HOME on a machine without an earlier build: both levels SIGNOFF PASS with the recorded figures, reset check and own checks pass; 9626 s and 68 s, 29 hand-off files; no byte comparison with clean-signoff-6"
